@@ -1,0 +1,428 @@
+Interface
+=========
+
+Toowoomba-XBAR (level ``xbar``) is a 32-port circuit crossbar for one plane of
+the emulator backplane switch. Every port carries one 16-bit word in every xclk
+cycle. This document gives what is seen at the ports and registers, with the
+cycle at which each transfer takes effect and the outcome wherever two requests
+meet on one register or resource. The pipeline, the floorplan and the clocking
+plan are in the plan (``plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - timed by
+     - edge
+     - description
+   * - ``xclk``
+     - in
+     - 1
+     - clock
+     - west
+     - datapath, memories and sequencer clock, 1,000 ps
+   * - ``xrst_n``
+     - in
+     - 1
+     - asynchronous assert
+     - west
+     - reset of the xclk domain and everything behind it, active low
+   * - ``in_data``
+     - in
+     - 512
+     - xclk
+     - west
+     - input port p at bits 16p+15:16p
+   * - ``in_barrier``
+     - in
+     - 1
+     - xclk
+     - west
+     - barrier marker, high for one cycle
+   * - ``out_data``
+     - out
+     - 512
+     - xclk
+     - east
+     - output port p at bits 16p+15:16p, zero while disabled
+   * - ``cfg_clk_phase``
+     - out
+     - 1
+     - xclk
+     - north
+     - high in the xclk cycle that starts with a cfg_clk rising edge
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - asynchronous assert
+     - north
+     - reset of the AXI4-Lite interface state, active low
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - both
+     - AXI4-Lite
+     - cfg_clk
+     - north
+     - 12-bit address, 32-bit data, byte strobes, no PROT
+   * - ``pt_clk``
+     - in
+     - 1
+     - clock
+     - north
+     - pass-through clock, 1,111 ps, asynchronous to xclk
+   * - ``pt_in``
+     - in
+     - 320
+     - pt_clk
+     - north
+     - pass-through bus input
+   * - ``pt_out``
+     - out
+     - 320
+     - pt_clk
+     - south
+     - ``pt_in`` two pt_clk cycles later
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - static, scan clock in shift
+     - south
+     - scan shift enable and test mode, low in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - scan clock
+     - south
+     - scan chain ends
+
+The AXI4-Lite signals are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``,
+``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``,
+``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``,
+``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``,
+``axi_rdata[31:0]`` and ``axi_rresp[1:0]``. They are sampled and driven on the
+rising edge of cfg_clk, which is xclk divided by two inside the block. The AXI
+master aligns to cfg_clk with ``cfg_clk_phase``: a cfg_clk rising edge
+coincides with the xclk rising edge at which ``cfg_clk_phase`` rises.
+
+Clocks and phases
+-----------------
+
+cfg_clk rises at every second xclk rising edge. An xclk edge that is also a
+cfg_clk edge is a *cfg edge*, and the xclk edge halfway between two cfg edges
+is a *mid edge*. Every command from the cfg_clk side takes effect at a mid
+edge, as a pulse of exactly one xclk cycle. The context memories serve the
+register interface only at mid edges, so that their read data are captured at
+the following cfg edge.
+
+Data path
+---------
+
+Port p belongs to deskew group g = p / 4, with group offset G (``GROUP_OFFSET``
+g, 0 to 60) and port delay P (``PORT_DELAY`` field p, 0 to 3). A word sampled on
+``in_data`` at xclk edge n appears on ``out_data`` after edge n + 7 + G + P, so
+it is sampled by the receiver at edge n + 8 + G + P. The base latency is
+therefore exactly 8 cycles. Every port moves one word in every cycle, which
+gives 32 x 16 bits x 1 GHz = 512 Gb/s.
+
+A word sampled at edge n is routed by the configuration that was active when
+the aligned word entered the ingress stage, at edge n + 4 + G + P. An output
+port whose enable is clear drives zero. An output port whose egress select is
+``MIDDLE_SWITCHES`` or more also drives zero.
+
+Changing ``GROUP_OFFSET`` takes effect at the next xclk edge. The words of that
+group are undefined for the next 64 cycles. Changing ``PORT_DELAY`` takes
+effect at the next xclk edge, and only the words of that port already in its
+delay line are skipped or repeated. After ``xrst_n`` is released the deskew
+memories hold unknown data, so ``out_data`` is undefined until a context is
+active and 64 cycles have passed.
+
+Clos network
+------------
+
+With ``MIDDLE_SWITCHES`` = m (default 15, 8 to 16 accepted), the network has
+four ingress switches, m middle switches and four egress switches. Ingress
+switch i takes ports 8i to 8i+7 and sends one word to each middle switch.
+Middle switch j takes one word from each ingress switch and sends one to each
+egress switch. Egress switch k drives output ports 8k to 8k+7. At m = 15
+(m = 2n - 1 with n = 8) the network is strictly nonblocking.
+
+.. list-table:: Selects
+   :header-rows: 1
+
+   * - select
+     - count
+     - width
+     - meaning
+   * - ingress i, output j
+     - 4 x m
+     - 3
+     - the word sent to middle switch j is port 8i + select
+   * - middle j, output k
+     - m x 4
+     - 2
+     - the word sent to egress switch k is the one from ingress switch = select
+   * - egress port p
+     - 32
+     - E = ceil(log2 m)
+     - output port p (egress switch p / 8) takes the word from middle switch = select
+   * - enable p
+     - 32
+     - 1
+     - output port p drives its routed word, else zero
+
+Context format
+--------------
+
+A context is 512 bits, held as sixteen 32-bit words. Word w (0 to 15) is kept
+in context memory w / 4 at bits 32(w mod 4)+31:32(w mod 4). Bit 31 of every
+word is the even parity of bits 30:0, so the XOR of all 32 bits is zero. The
+other 31 bits of the sixteen words form a 496-bit payload, in which payload bit
+b lies in word b / 31 at bit b mod 31. The fields are packed in the payload from
+bit 0 in this order, with E = ceil(log2 m):
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - first payload bit
+     - width
+   * - ingress select (i, j)
+     - 3(i m + j)
+     - 3
+   * - middle select (j, k)
+     - 12m + 2(4j + k)
+     - 2
+   * - egress select of port p
+     - 20m + E p
+     - E
+   * - enable of port p
+     - 20m + 32E + p
+     - 1
+   * - successor index
+     - 20m + 32E + 32
+     - 8
+
+At m = 15 the fields take 468 bits. The remaining payload bits are ignored and
+should be written as zero. The order places the ingress selects in the western
+context memories and the egress selects and enables in the eastern ones, next
+to the switches that they serve.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. Address bits 1:0 are ignored.
+Fields not listed read as zero and ignore writes. Writes honour ``axi_wstrb``
+byte by byte, except where the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+     - reset
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - [0] RUN
+     - 0
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - [0] RUN, [1] SHADOW_VALID, [2] ACTIVE_VALID, [15:8] ACTIVE_CONTEXT, [23:16] SHADOW_CONTEXT
+     - 0
+   * - 0x008
+     - ``START_CONTEXT``
+     - RW
+     - [7:0] index of the first context
+     - 0
+   * - 0x00C
+     - ``MARKER_DELAY``
+     - RW
+     - [5:0] marker delay D
+     - 0
+   * - 0x010
+     - ``CTX_COMMIT``
+     - WO, reads 0
+     - [7:0] context index; the context buffer is written to that context
+     - none
+   * - 0x014
+     - ``CTX_READ``
+     - WO, reads 0
+     - [7:0] context index; that context is copied into the context buffer
+     - none
+   * - 0x018
+     - ``PARITY_STATUS``
+     - RW1C
+     - [31] ERROR, [7:0] INDEX of the last context that failed parity
+     - 0
+   * - 0x01C
+     - ``MISSED_COUNT``
+     - RO, any write clears
+     - [15:0] markers that found no good shadow, saturating at 65,535
+     - 0
+   * - 0x020
+     - ``INFO``
+     - RO
+     - [7:0] MIDDLE_SWITCHES
+     - m
+   * - 0x040 + 4g
+     - ``GROUP_OFFSET`` g (g = 0 to 7)
+     - RW
+     - [5:0] offset G of group g, 0 to 60
+     - 0
+   * - 0x060
+     - ``PORT_DELAY_LO``
+     - RW
+     - [2p+1:2p] delay P of port p, ports 0 to 15
+     - 0
+   * - 0x064
+     - ``PORT_DELAY_HI``
+     - RW
+     - [2(p-16)+1:2(p-16)] delay P of port p, ports 16 to 31
+     - 0
+   * - 0x100 + 4w
+     - ``CTX_BUFFER`` w (w = 0 to 15)
+     - RW
+     - word w of the context buffer
+     - not reset
+
+Responses are OKAY except in these cases, which give SLVERR and change nothing:
+
+* a read or write of an address that is not in the table
+* a write to ``STATUS`` or ``INFO``
+* a write to ``GROUP_OFFSET`` whose value after the byte strobes is above 60
+* a write to ``CTX_COMMIT`` or ``CTX_READ`` with ``axi_wstrb[0]`` low
+* any transfer already accepted when ``xrst_n`` is asserted (see Resets)
+
+A read with SLVERR returns zero data. ``PARITY_STATUS`` bit 31 is cleared by
+writing 1 to it with ``axi_wstrb[3]`` high. Any write to ``MISSED_COUNT`` clears
+it, whatever the strobes.
+
+AXI4-Lite transfers
+-------------------
+
+The slave handles one transfer at a time. It accepts a write when both
+``axi_awvalid`` and ``axi_wvalid`` are high, raising ``axi_awready`` and
+``axi_wready`` together for one cycle. It accepts a read when ``axi_arvalid``
+is high. When the slave is idle and a complete write and a read are offered at
+the same cfg_clk edge, the write is taken first, so the read returns the value
+after the write. The slave accepts nothing further until the response of the
+current transfer has been taken (``axi_bready`` or ``axi_rready`` high with the
+valid).
+
+A register write accepted at cfg edge c takes effect at mid edge c + 1 xclk
+cycle, and ``axi_bvalid`` rises after cfg edge c + 2 xclk cycles at the
+earliest. A read accepted at cfg edge c samples the register at cfg edge c + 2
+xclk cycles and returns it with ``axi_rvalid``. A status bit that hardware sets
+in the xclk cycle of a clear wins: the clear has no effect on that event
+(``PARITY_STATUS`` keeps ERROR and takes the new index, ``MISSED_COUNT``
+becomes 1).
+
+Context buffer and context memories
+-----------------------------------
+
+``CTX_BUFFER`` holds one 512-bit context image in the cfg_clk domain. A write
+to ``CTX_COMMIT`` writes the whole buffer to the named context. A write to
+``CTX_READ`` copies the named context into the buffer. Neither the block nor
+the buffer checks parity on commit or read, so software can store and read
+back a context with bad parity.
+
+A commit or read uses the context memory port at a mid edge, and only at a mid
+edge that no sequencer fetch uses. A fetch always has priority. A request that
+loses the edge to a fetch is retried at the next mid edge, two xclk cycles
+later. The write response of ``CTX_COMMIT`` or ``CTX_READ`` is held until the
+memory access is done, and after a ``CTX_READ`` the buffer holds the context as
+it was at that mid edge. A commit to a context that is in the shadow or the
+active set changes neither copy. The new image is used when that context is
+next fetched.
+
+Sequencer
+---------
+
+The sequencer moves through a chain of contexts, one per barrier marker.
+
+1. Setting ``CTRL.RUN`` (0 to 1) starts a fetch of ``START_CONTEXT``.
+2. A fetch presents its index to the four context memories, which take it at
+   one xclk edge, and loads the shadow set from their read data at the next
+   edge. The shadow is valid when all sixteen words have
+   good parity. A word with bad parity sets ``PARITY_STATUS`` (ERROR and the
+   index) and leaves the shadow invalid.
+3. A marker (see below) with RUN set and a valid shadow swaps the shadow into
+   the active set at one edge, hitlessly, and starts a fetch of the successor
+   named by the new active context at the next edge.
+4. A marker with RUN set and no valid shadow swaps nothing. It increments
+   ``MISSED_COUNT`` and starts a new fetch of the same context, so that a
+   context repaired by software over ``CTX_COMMIT`` is taken at the next
+   marker.
+
+The shadow is valid again two xclk edges after a swap, so markers must be at
+least 3 cycles apart. A marker that comes earlier is
+missed as in step 4.
+
+Clearing ``CTRL.RUN`` stops the sequencer at the mid edge of the write. The
+active set stays as it is and keeps routing, the shadow is made invalid, and
+markers are ignored and not counted while RUN is clear. Setting RUN again
+starts a fetch of ``START_CONTEXT``, which the next marker swaps in.
+
+Barrier marker and switch point
+-------------------------------
+
+``in_barrier`` is registered at the pin at the same edge as ``in_data``. It is
+then delayed by ``MARKER_DELAY`` + 1 cycles in a 64-flop shift register and
+registered in the marker copies, and the swap happens at the next edge. A
+marker sampled at edge b therefore swaps at edge b + D + 3, and the first words
+routed by the new context are those that the ingress stage captures at edge
+b + D + 4.
+
+A port with offsets G and P whose word is sampled at edge n enters the ingress
+stage at edge n + 4 + G + P. With ``MARKER_DELAY`` = G + P, the word sampled in
+the same cycle as the marker is the first one routed by the new context on that
+port. Software therefore programs the marker lane like a data lane, and a
+marker sent with emulation cycle E switches exactly at E.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``xrst_n`` low
+     - The xclk domain is reset. ``out_data`` drives zero, the active set is
+       disabled, the sequencer stops, and every register except
+       ``CTX_BUFFER`` returns to its reset value. cfg_clk keeps running. The
+       AXI slave holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low
+       and completes every transfer that it had already accepted with SLVERR.
+       A response already waiting stays valid until it is taken.
+   * - ``axi_aresetn`` low
+     - The AXI handshake state, pending commands and any transfer in flight are
+       cleared, and every AXI ready and valid output is low. Switching, the
+       registers, the contexts and the sequencer are untouched. A command is
+       either done in full before the reset or not at all.
+   * - both low
+     - As both rows above. cfg_clk also stops, and the divider restarts in a
+       known phase when either reset is released.
+   * - pass-through
+     - has no reset. ``pt_out`` follows ``pt_in`` two pt_clk cycles later.
+
+Each reset is asserted asynchronously and released synchronously, and the
+registers behind it see both its assertion and its release at a clock edge of
+their own domain. After ``xrst_n`` is released the xclk domain ignores every
+command from the cfg_clk side until it has seen the cfg_clk side's reset
+asserted and released again, so that a command frozen by the reset, or a
+random state at power-up, never acts. The AXI ready outputs rise again only
+after both resets have been released and that point is passed. The context
+memories are never written or read by a reset.
+
+Pass-through
+------------
+
+``pt_in`` is registered at the north edge and again at the south edge on
+pt_clk. It has no reset and shares no path with the other clocks.
