@@ -300,16 +300,23 @@ Responses are OKAY except in these cases, which give SLVERR and change nothing:
 * a write to ``CTX_COMMIT`` or ``CTX_READ`` with ``axi_wstrb[0]`` low
 * any transfer already accepted when ``xrst_n`` is asserted (see Resets)
 
-A read with SLVERR returns zero data. ``PARITY_STATUS`` bit 31 is cleared by
-writing 1 to it with ``axi_wstrb[3]`` high. Any write to ``MISSED_COUNT`` clears
-it, whatever the strobes.
+A read with SLVERR returns zero data. ``GROUP_OFFSET`` is checked on bits 5:0
+only, and only when ``axi_wstrb[0]`` is high. A write to ``CTRL``,
+``START_CONTEXT``, ``MARKER_DELAY`` or ``GROUP_OFFSET`` with ``axi_wstrb[0]``
+low changes nothing and is answered OKAY. ``PARITY_STATUS`` bit 31 is cleared by
+writing 1 to it with ``axi_wstrb[3]`` high. INDEX is not writable and keeps the
+last failing context after the clear. Any write to ``MISSED_COUNT`` clears it,
+whatever the strobes. Writing RUN = 1 while RUN is already set has no effect.
 
 AXI4-Lite transfers
 -------------------
 
 The slave handles one transfer at a time. It accepts a write when both
 ``axi_awvalid`` and ``axi_wvalid`` are high, raising ``axi_awready`` and
-``axi_wready`` together for one cycle. It accepts a read when ``axi_arvalid``
+``axi_wready`` together for one cycle. The readies are registered, so a
+transfer is accepted one cfg_clk cycle after it is offered, and a new transfer
+is taken one cycle after the previous response. A read offered while a write
+has only its address valid is taken. It accepts a read when ``axi_arvalid``
 is high. When the slave is idle and a complete write and a read are offered at
 the same cfg_clk edge, the write is taken first, so the read returns the value
 after the write. The slave accepts nothing further until the response of the
@@ -365,7 +372,15 @@ The shadow is valid again two xclk edges after a swap, so markers must be at
 least 3 cycles apart. A marker that comes earlier is
 missed as in step 4.
 
-Clearing ``CTRL.RUN`` stops the sequencer at the mid edge of the write. The
+``STATUS.SHADOW_CONTEXT`` is the index of the last fetch, whether or not it
+has completed. ``STATUS.ACTIVE_VALID`` and ``ACTIVE_CONTEXT`` change only at a
+swap or a reset. A fetch makes the shadow invalid at the edge at which the
+memories take its index, so a marker in the following cycle is missed, while a
+marker in the cycle in which the index is presented still swaps the old shadow.
+
+Clearing ``CTRL.RUN`` stops the sequencer at the mid edge of the write. A marker
+already registered in the cycle that ends at that mid edge still acts, but no
+fetch follows it. The
 active set stays as it is and keeps routing, the shadow is made invalid, and
 markers are ignored and not counted while RUN is clear. Setting RUN again
 starts a fetch of ``START_CONTEXT``, which the next marker swaps in.
@@ -412,13 +427,20 @@ Resets
    * - pass-through
      - has no reset. ``pt_out`` follows ``pt_in`` two pt_clk cycles later.
 
+Whether a transfer counts as accepted is decided at cfg edges. A command that
+the xclk side carried out at the mid edge just before ``xrst_n`` was asserted
+can still be answered with SLVERR, so software treats an SLVERR on
+``CTX_COMMIT`` during a reset as an unknown outcome and commits again. If
+``axi_aresetn`` falls in the xclk cycle in which a command acts, the command is
+done in full and its response is lost with the rest of the AXI state.
+
 Each reset is asserted asynchronously and released synchronously, and the
 registers behind it see both its assertion and its release at a clock edge of
 their own domain. After ``xrst_n`` is released the xclk domain ignores every
 command from the cfg_clk side until it has seen the cfg_clk side's reset
 asserted and released again, so that a command frozen by the reset, or a
 random state at power-up, never acts. The AXI ready outputs rise again only
-after both resets have been released and that point is passed. The context
+after both resets have been released and the xclk side accepts commands again. The context
 memories are never written or read by a reset.
 
 Pass-through
