@@ -6,7 +6,7 @@ the emulator backplane switch. Every port carries one 16-bit word in every xclk
 cycle. This document gives what is seen at the ports and registers, with the
 cycle at which each transfer takes effect and the outcome wherever two requests
 meet on one register or resource. The pipeline, the floorplan and the clocking
-plan are in the plan (``plan.rst``).
+are given in the plan.
 
 Ports
 -----
@@ -133,12 +133,13 @@ the aligned word entered the ingress stage, at edge n + 4 + G + P. An output
 port whose enable is clear drives zero. An output port whose egress select is
 ``MIDDLE_SWITCHES`` or more also drives zero.
 
-Changing ``GROUP_OFFSET`` takes effect at the next xclk edge. The words of that
-group are undefined for the next 64 cycles. Changing ``PORT_DELAY`` takes
-effect at the next xclk edge, and only the words of that port already in its
-delay line are skipped or repeated. After ``xrst_n`` is released the deskew
-memories hold unknown data, so ``out_data`` is undefined until a context is
-active and 64 cycles have passed.
+A write to ``GROUP_OFFSET`` acts at its mid edge, and the read address uses the
+new offset from that edge on. The words of that group are undefined for the
+next 64 cycles. A write to ``PORT_DELAY`` acts at its mid edge in the same way,
+and only the words of that port already in its delay line are skipped or
+repeated. ``out_data`` drives zero until a context is active. The deskew
+memories are not cleared by reset, so a routed port carries undefined words
+until 64 cycles have passed after ``xrst_n`` is released.
 
 Clos network
 ------------
@@ -422,8 +423,9 @@ Resets
        registers, the contexts and the sequencer are untouched. A command is
        either done in full before the reset or not at all.
    * - both low
-     - As both rows above. cfg_clk also stops, and the divider restarts in a
-       known phase when either reset is released.
+     - As both rows above, with every AXI valid and ready output low. cfg_clk
+       also stops, and the divider restarts in a known phase when either reset
+       is released. ``cfg_clk_phase`` is low while cfg_clk is stopped.
    * - pass-through
      - has no reset. ``pt_out`` follows ``pt_in`` two pt_clk cycles later.
 

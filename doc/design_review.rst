@@ -1,0 +1,184 @@
+Design review
+=============
+
+Before any RTL was written, the plan was checked by working concrete cases
+through it: ordinary operation, limits, errors and mode changes, and the area,
+pin, timing, clock and power budgets. Each row below is a fault that such a
+case showed, with its severity, the change made to the plan, and the testbench
+run or flow run that covers it. Rows R13 to R16 came from a second reading of
+the changed plan. Testbench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - cfg_clk misses its 420 ps insertion. With the divider as an ordinary
+       xclk leaf at about 350 ps, its clock-to-output, the test clock mux and
+       a tree of about 600 sinks put the cfg_clk leaves at 500 to 650 ps. The
+       two clocks are then no longer edge-aligned, and every crossing gains a
+       large hold path at FF.
+     - high
+     - The divider is placed at the xclk entry and clocked from the root,
+       outside balancing. The cfg_clk tree is built to 420 ps, and the 70 ps
+       between the leaves are carried in each budget across the two clocks.
+     - Clock tree run with the insertion and skew report for xclk and
+       cfg_clk, and signoff hold at FF on the paths between them.
+   * - R2
+     - The marker lane is not deskewed. If it is 5 cycles shorter than the
+       data lanes, every swap routes 5 emulation cycles (160 words) with the
+       wrong context, and no register can correct it.
+     - medium
+     - ``MARKER_DELAY`` (0 to 63) and a 64-flop shift register ahead of the
+       marker copies. The switch point is defined as the marker's
+       emulation cycle.
+     - ``+test=marker_align``, with a nonzero ``MARKER_DELAY`` and mixed
+       offsets, checking the exact word at which each port changes context.
+   * - R3
+     - ``CTX_READ`` can return the successor's data. A read granted at a cfg
+       edge is followed by a fetch at the next xclk edge, which has priority,
+       and the buffer captured the memory output one cycle late.
+     - medium
+     - Commits and reads are granted only at mid edges, and the buffer
+       captures the read data at the following cfg edge. A request that loses
+       its mid edge to a fetch is retried two xclk cycles later.
+     - ``+test=ctx_read_phase``, with ``CTX_READ`` in both divider phases
+       while swaps and fetches run, and ``+test=axi_collisions``.
+   * - R4
+     - The cfg_clk domain is never reset by ``xrst_n``. cfg_clk stopped during
+       ``xrst_n``, so a synchronous reset there saw no edge, and a write
+       strobe or ``axi_rvalid`` frozen at 1 survived the reset and acted
+       after it.
+     - high
+     - Two cfg_clk reset synchronizers. The one asserted by ``xrst_n`` holds
+       the readies low and completes accepted transfers with SLVERR. The one
+       asserted by ``axi_aresetn`` clears the handshake state and pending
+       commands and holds all AXI valid and ready outputs low. R14 and R16
+       complete the fix.
+     - ``+test=reset_xrst`` and ``+test=reset_axi``, each reset alone in
+       mid-traffic with an access in the first cycle after it ends, and the
+       four-state simulation in which no control output is unknown after
+       reset.
+   * - R5
+     - One parity failure stops the sequencer for good. With contexts 3, 7,
+       3 and a bad fetch of 7, no swap follows, 7 is never fetched again, and
+       a repaired 7 has no effect.
+     - medium
+     - A marker that finds no good shadow counts in ``MISSED_COUNT`` and
+       starts a new fetch of the same successor. The effect of clearing RUN
+       on the active and shadow sets is specified.
+     - ``+test=parity_recovery``, with missed markers counted, the context
+       repaired over AXI4-Lite and sequencing resumed at the next marker, and
+       ``+test=run_control``.
+   * - R6
+     - A register behind a clock gate is not cleared by a synchronous reset,
+       because the gate stays closed during reset. The context buffer kept
+       its old image after ``axi_aresetn``.
+     - medium
+     - Every gated register that reset must clear has the reset in its gate
+       enable. The context buffer is specified as not reset and keeps its
+       image.
+     - ``+test=reset_axi``, reading the buffer back after ``axi_aresetn``,
+       and ``+test=reset_xrst``, checking that all outputs drive zero.
+   * - R7
+     - A cfg_clk write acted in two xclk cycles. A clear of
+       ``PARITY_STATUS`` could erase an error recorded in the second cycle,
+       and a counter driven by the strobe could step twice.
+     - medium
+     - Every command from the cfg_clk side is a pulse of one xclk cycle taken
+       from the divider's phase, and a hardware event in that cycle wins over
+       the clear.
+     - ``+test=status_clear``, with a clear in the cycle of a parity failure
+       and of a missed marker, in both divider phases.
+   * - R8
+     - Scan chains that mix schedule groups add shift hold. A chain that
+       alternates between ``ing_q`` at -100 ps and unscheduled flops needs
+       about 90 ps of hold delay at each hop, up to 650 um2 in all.
+     - medium
+     - Chains by clock tree, ordered by schedule group with the latest offset
+       first. Shift hold counts in the hold-buffer target.
+     - Scan stitching run with the shift-mode hold report at FF and the
+       hold-buffer area of both modes, and the scan shift simulation through
+       every chain.
+   * - R9
+     - The pass-through pins do not fit. 320 pins on one edge of a 15 um
+       column need more than its 312 M5 tracks, and the column also carries
+       320 vertical wires and 640 flops.
+     - high
+     - Each pass-through bus is spread over at least 31 um of its edge,
+       taken from the egress band.
+     - Pin placement run with the floorplan check of pin sides and spacing,
+       then the global route congestion map.
+   * - R10
+     - A row of four context memories leaves 18 um for 1,068 pin escapes and
+       about 850 um2 of sequencer, buffer and AXI4-Lite logic, less the
+       memories' power halos.
+     - high
+     - Two mirrored pairs, each facing a channel of at least 9 um that holds
+       only memory drivers and hold buffers. The sequencer, the buffer and
+       the AXI4-Lite interface lie south of the memories.
+     - Placement run with the congestion map and the layout picture.
+   * - R11
+     - Hold buffers exceed 8%. About 1,100 memory inputs need 50 ps of hold
+       at every corner, offsets of 100 ps add about 2,900 buffers and scan
+       adds more, about 9% in all, while no stage was shown to need an offset
+       at SS.
+     - medium
+     - Every offset starts at 0 and is added only where a placed path needs
+       it. The memory clocks run 60 ps early to cover their input hold, and
+       the memories hang on the register tree. HB delay cells are allowed,
+       and scan is ordered by group.
+     - Placement and clock tree runs with the hold report at FF and the
+       hold-buffer area.
+   * - R12
+     - ``MIDDLE_SWITCHES`` was to be set by comparing a synthesis count with
+       a placed-cell estimate, which would raise it to 16 only to approach
+       the estimate.
+     - medium
+     - Cells are counted at the first synthesis and at the first placement,
+       and ``MIDDLE_SWITCHES`` is set within its range so that the placed
+       count comes nearest 48,000.
+     - Runs record of the first synthesis and placement counts, with the
+       choice and its reason.
+   * - R13
+     - A reset asserted asynchronously into synchronous-reset registers
+       arrives part way through a cycle, so at the next edge some bits of a
+       command are reset and others are not. A ``CTX_COMMIT`` can then write
+       a context with a damaged index.
+     - high
+     - Synchronous resets are driven from a synchronizer output whose
+       assertion and release are both synchronous. The asynchronously
+       asserted output only forces the AXI4-Lite outputs low.
+     - ``+test=reset_axi`` and ``+test=reset_xrst``, with the reset asserted
+       in the cycle of a ``CTX_COMMIT``, and the signoff crossings check.
+   * - R14
+     - ``xrst_n`` alone during an accepted AXI4-Lite transfer stops cfg_clk,
+       and the master waits for its response forever.
+     - high
+     - The divider is reset only when both resets are low, so cfg_clk and the
+       AXI4-Lite handshake keep running. The readies are held low, and each
+       accepted transfer completes with SLVERR.
+     - ``+test=reset_xrst``, with ``xrst_n`` during an accepted write and an
+       accepted read.
+   * - R15
+     - The marker path is one cycle short. Alignment needs a marker delay of
+       G + P + 1, which is 64 at G = 60 and P = 3, beyond the 6-bit register.
+     - medium
+     - The marker is delayed ``MARKER_DELAY`` + 1 cycles after the pin
+       register, using all 64 flops, so ``MARKER_DELAY`` = G + P aligns over
+       the full range.
+     - ``+test=marker_align`` at G = 60, P = 3 and ``MARKER_DELAY`` = 63.
+   * - R16
+     - A command frozen in the cfg_clk domain by ``xrst_n``, or a random state
+       at power-up, can act on the xclk side when the reset is released.
+     - high
+     - The command gate ignores all commands from the cfg_clk side after
+       the xclk reset is released, until it has seen the cfg_clk side's reset
+       asserted and released.
+     - ``+test=reset_xrst``, with a command pending when the reset is
+       asserted, and the gate-level runs from random starts.
