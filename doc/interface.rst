@@ -429,9 +429,13 @@ Resets
    * - pass-through
      - has no reset. ``pt_out`` follows ``pt_in`` two pt_clk cycles later.
 
+The reset is seen by each domain at its first clock edge after ``xrst_n`` falls
+(the xclk registers are cleared from the following edge on). A register write
+whose mid edge is that first xclk edge is still carried out and answered OKAY,
+and its effect is then cleared by the reset with the rest of the register state.
 Whether a transfer counts as accepted is decided at cfg edges. A command that
-the xclk side carried out at the mid edge just before ``xrst_n`` was asserted
-can still be answered with SLVERR, so software treats an SLVERR on
+the xclk side carried out at the mid edge just before the reset was seen can
+still be answered with SLVERR, so software treats an SLVERR on
 ``CTX_COMMIT`` during a reset as an unknown outcome and commits again. If
 ``axi_aresetn`` falls in the xclk cycle in which a command acts, the command is
 done in full and its response is lost with the rest of the AXI state.

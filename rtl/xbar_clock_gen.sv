@@ -19,28 +19,30 @@ module xbar_clock_gen (
       divider_q <= ~divider_q;
   end
 
-  // The phase flops toggle in step with the divider rather than sampling its output, so the
-  // divider output stays a pure clock net and carries no data load.
+  // The gate passes every second xclk pulse, so cfg_clk rises in the same instant as xclk. A
+  // divider flop driving the clock would rise after the xclk registers update, which breaks
+  // zero-delay simulation of every xclk to cfg_clk path. test_mode opens the gate for scan.
+  xbar_icg u_divider_gate (
+    .clk(xclk),
+    .enable(divider_q),
+    .test_enable(test_mode),
+    .gated_clk(cfg_clk)
+  );
+
+  // phase, high in the xclk cycle that starts at a cfg_clk edge
   (* keep *) always_ff @(posedge xclk) begin
     if (divider_reset)
       phase_port_q <= 1'b0;
     else
-      phase_port_q <= ~phase_port_q;
+      phase_port_q <= divider_q;
   end
 
   (* keep *) always_ff @(posedge xclk) begin
     if (divider_reset)
       phase_q <= 1'b0;
     else
-      phase_q <= ~phase_q;
+      phase_q <= divider_q;
   end
-
-  xbar_clock_mux u_test_mux (
-    .functional_clock(divider_q),
-    .test_clock(xclk),
-    .test_mode(test_mode),
-    .clock(cfg_clk)
-  );
 
   assign cfg_clk_phase = phase_port_q;
   assign cfg_phase = phase_q;
