@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+import random
+import sys
+
+from clos import PORTS, ClosNetwork
+from context import Context, Layout, memory_lines, payload_from_words, word_good
+from xbar_model import ZERO, CTRL, DATA, MISSED_COUNT, MISSED_LIMIT, START_CONTEXT, Transfer, XbarModel, decode_word, word
+
+failures = []
+
+
+def expect(condition, text):
+    if not condition:
+        failures.append(text)
+
+
+def strictly_nonblocking():
+    rng = random.Random(5)
+    for trial in range(200):
+        network = ClosNetwork(15)
+        free_inputs, free_outputs = list(range(PORTS)), list(range(PORTS))
+        for _ in range(300):
+            if network.paths and rng.random() < 0.4:
+                output = rng.choice(list(network.paths))
+                free_inputs.append(network.paths[output][0])
+                free_outputs.append(output)
+                network.remove(output)
+                continue
+            if not free_outputs:
+                continue
+            source = free_inputs.pop(rng.randrange(len(free_inputs)))
+            output = free_outputs.pop(rng.randrange(len(free_outputs)))
+            before = dict(network.paths)
+            network.add(source, output)
+            moved = [q for q in before if network.paths.get(q) != before[q]]
+            expect(not moved, f"trial {trial}: adding {source} to {output} moved {moved}")
+
+
+def rearrangeable():
+    rng = random.Random(7)
+    for m in range(8, 17):
+        for trial in range(30):
+            sources = list(range(PORTS))
+            rng.shuffle(sources)
+            network = ClosNetwork(m)
+            for output in range(PORTS):
+                network.add(sources[output], output)
+            context = Context.from_network(network, 0)
+            expect(context.routes() == tuple(sources), f"m={m} trial {trial}: a full permutation is misrouted")
+
+
+def fan_out():
+    network = ClosNetwork(15)
+    for output in range(0, PORTS, 3):
+        network.add(9, output)
+    context = Context.from_network(network, 0)
+    expect(all(context.routes()[q] == (9 if q % 3 == 0 else None) for q in range(PORTS)), "one input to many outputs")
+
+
+def context_format():
+    rng = random.Random(9)
+    expect(Layout(15).bits == 468, f"the fields take {Layout(15).bits} bits at m=15, not 468")
+    expect(Layout(16).bits == 488, f"the fields take {Layout(16).bits} bits at m=16, not 488")
+    for m in range(8, 17):
+        network = ClosNetwork(m)
+        sources = list(range(PORTS))
+        rng.shuffle(sources)
+        for output in range(PORTS):
+            if output % 5:
+                network.add(sources[output], output)
+        context = Context.from_network(network, rng.randrange(256))
+        words = context.words()
+        payload, good = payload_from_words(words)
+        expect(good and all(word_good(w) for w in words), f"m={m}: parity of a fresh context")
+        expect(Context.from_payload(m, payload) == context, f"m={m}: payload round trip")
+        lines = memory_lines(words)
+        expect(all(lines[w // 4] >> 32 * (w % 4) & 0xFFFF_FFFF == words[w] for w in range(16)), "memory lines")
+        spoiled = list(words)
+        spoiled[rng.randrange(16)] ^= 1 << rng.randrange(32)
+        expect(not payload_from_words(spoiled)[1], f"m={m}: one flipped bit passes parity")
+    layout = Layout(15)
+    expect((layout.ingress_bit(3, 14), layout.middle_bit(14, 3), layout.egress_bit(31), layout.enable_bit(31),
+            layout.successor) == (177, 298, 424, 459, 460), "field offsets at m=15")
+
+
+def words():
+    for port in range(PORTS):
+        for cycle in range(-5, 5000, 7):
+            expect(decode_word(word(port, cycle), cycle + 70) == (port, cycle), f"word {port} {cycle} does not decode")
+
+
+def switch_point():
+    """A marker sent with MARKER_DELAY = G + P switches exactly at its own cycle."""
+    rng = random.Random(13)
+    first, second = ClosNetwork(), ClosNetwork()
+    sources = list(range(PORTS))
+    rng.shuffle(sources)
+    for output in range(PORTS):
+        first.add(sources[output], output)
+        second.add(sources[(output + 1) % PORTS], output)
+    model = XbarModel()
+    model.memory[1] = Context.from_network(first, 2).words()
+    model.memory[2] = Context.from_network(second, 1).words()
+    model.group_offset = [5] * 8
+    model.port_delay = [2] * PORTS
+    model.marker_delay = 7
+    model.start_context = 1
+    for edge in range(401):
+        model.clock(edge, False, edge in (100, 200, 203, 300, 301, 302), [])
+        if edge == 10:
+            model.run = True
+            model.fetches[11] = 1
+    swaps = [edge for edge, kind, _ in model.events if kind == "swap"]
+    missed = [edge for edge, kind, _ in model.events if kind == "missed"]
+    expect(swaps == [110, 210, 213, 310], f"swaps at {swaps}")
+    expect(missed == [311, 312] and model.missed_count == 2, f"missed at {missed}")
+    expect(all(kind == ZERO for kind, *_ in model.expected(114)), "no context is active before the first swap")
+    for output in range(PORTS):
+        before, after = model.expected(214)[output], model.expected(215)[output]
+        expect(before[0] == after[0] == DATA, f"port {output} is not routed")
+        expect(before[1] != after[1], f"port {output} keeps its source across the swap")
+        # the last word on the old route was sampled at edge 199, the first on the new one at edge 200
+        expect(214 - before[2] == 199 and 215 - after[2] == 200, f"port {output} switches at the wrong word")
+
+
+def clears():
+    """A hardware event in the cycle of a clear wins; a cycle earlier it is cleared, a cycle later it stays."""
+    for offset, wanted in ((-1, 0), (0, 1), (1, 1)):
+        model = XbarModel()
+        model.memory[0] = [1] + [0] * 15
+        writes = {40: Transfer("write", START_CONTEXT, 0, accept=40), 60: Transfer("write", CTRL, 1, accept=60),
+                  200: Transfer("write", MISSED_COUNT, 0, accept=200)}
+        markers = {150, 201 + offset - 3}
+        for edge in range(260):
+            model.clock(edge, False, edge in markers, [writes[edge]] if edge in writes else [])
+            if edge == 221:
+                expect(model.missed_count == wanted, f"missed marker {offset:+d} from the clear leaves {model.missed_count}")
+        expect(model.parity_error and model.parity_index == 0, "the start context has bad parity")
+
+
+def saturation():
+    model = XbarModel()
+    model.memory[0] = [1] + [0] * 15
+    model.run = True
+    for edge in range(MISSED_LIMIT + 10):
+        model.clock(edge, False, True, [])
+    expect(model.missed_count == MISSED_LIMIT, f"MISSED_COUNT is {model.missed_count} after {MISSED_LIMIT + 10} markers")
+
+
+def main():
+    for test in (strictly_nonblocking, rearrangeable, fan_out, context_format, words, switch_point, clears, saturation):
+        before = len(failures)
+        test()
+        print(f"{test.__name__}: {'ok' if len(failures) == before else 'FAILED'}")
+    for text in failures[:20]:
+        print("  " + text)
+    print("model check", "FAILED" if failures else "passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

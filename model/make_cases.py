@@ -1,0 +1,648 @@
+#!/usr/bin/env python3
+import random
+import sys
+from pathlib import Path
+
+from clos import PORTS, ClosNetwork
+from context import Context, select_width
+from program import Scenario, context_lines, program_lines, simulate, state_at, unchecked_fraction
+from xbar_model import (CTRL, GROUP_OFFSET, INFO, MARKER_DELAY, MISSED_COUNT, PARITY_STATUS, PORT_DELAY_HI,
+                        PORT_DELAY_LO, START_CONTEXT, STATUS, CTX_BUFFER, CTX_COMMIT, CTX_READ)
+
+MIDDLE_SWITCHES = 15
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def routed(rng, successor, previous=None, disabled=(), zeroed=(), m=MIDDLE_SWITCHES):
+    """A context that routes a random permutation, every output moved away from its source in previous."""
+    while True:
+        sources = list(range(PORTS))
+        rng.shuffle(sources)
+        if previous is None or all(sources[q] != previous[q] for q in range(PORTS)):
+            break
+    network = ClosNetwork(m)
+    order = list(range(PORTS))
+    rng.shuffle(order)
+    for output in order:
+        if output not in disabled:
+            network.add(sources[output], output)
+    context = Context.from_network(network, successor)
+    for output in zeroed:
+        context.egress[output] = (1 << select_width(m)) - 1
+        context.enable[output] = True
+    expected = tuple(None if q in disabled or q in zeroed else sources[q] for q in range(PORTS))
+    assert context.routes() == expected
+    return context
+
+
+def spoiled(words, word, bit):
+    words = list(words)
+    words[word] ^= 1 << bit
+    return words
+
+
+def packed_delays(delays):
+    return (sum(delays[p] << 2 * p for p in range(16)), sum(delays[16 + p] << 2 * p for p in range(16)))
+
+
+def configure(s, contexts, offsets, delays, marker_delay, start, run=True):
+    for index, words in contexts.items():
+        s.load(words)
+        s.commit(index, free=True)
+    for group, offset in enumerate(offsets):
+        s.write(GROUP_OFFSET + 4 * group, offset, free=True)
+    low, high = packed_delays(delays)
+    s.write(PORT_DELAY_LO, low, free=True)
+    s.write(PORT_DELAY_HI, high, free=True)
+    s.write(MARKER_DELAY, marker_delay, free=True)
+    s.write(START_CONTEXT, start, free=True)
+    if run:
+        s.write(CTRL, 1, free=True)
+    return s.cursor + 40
+
+
+def workload():
+    s = Scenario("workload")
+    rng = random.Random(11)
+    indices = [5, 200, 33, 129, 255, 64]
+    contexts, previous = {}, None
+    for position, index in enumerate(indices):
+        context = routed(rng, indices[(position + 1) % len(indices)], previous)
+        contexts[index] = context.words()
+        previous = context.routes()
+    offsets = [3, 0, 7, 12, 1, 5, 9, 2]
+    delays = [(7 * p + 1) % 4 for p in range(PORTS)]
+    first = configure(s, contexts, offsets, delays, 6, indices[0])
+    markers = [first + 101 * n for n in range(26)]
+    for edge in markers:
+        s.marker(edge)
+    start = markers[1] + 60
+    s.window(start, start + 2000)
+    s.finish(markers[-1] + 120)
+    return s
+
+
+def deskew():
+    s = Scenario("deskew")
+    rng = random.Random(23)
+    a, b, c = 0x12, 0x34, 0x56
+    first_context = routed(rng, b, disabled=(3, 17))
+    second_context = routed(rng, c, first_context.routes(), zeroed=(8, 30))
+    third_context = routed(rng, a, second_context.routes())
+    contexts = {a: first_context.words(), b: second_context.words(), c: third_context.words()}
+    offsets = [0, 60, 0, 60, 0, 60, 0, 60]
+    delays = [p % 4 for p in range(PORTS)]
+    first = configure(s, contexts, offsets, delays, 0, a)
+    markers = [first + 90 * n + (n % 2) for n in range(14)]
+    for edge in markers:
+        s.marker(edge)
+
+    # offsets change while the network runs
+    s.after(markers[3] + 20)
+    s.note(s.cursor, 1)
+    s.write(GROUP_OFFSET + 4 * 0, 60)
+    s.write(GROUP_OFFSET + 4 * 1, 0)
+    s.write(GROUP_OFFSET + 4 * 6, 33)
+    s.after(markers[6] + 20)
+    s.note(s.cursor, 2)
+    low, high = packed_delays([3 - p % 4 for p in range(PORTS)])
+    s.write(PORT_DELAY_LO, low)
+    s.write(PORT_DELAY_HI, high, strobes=0x3)
+    s.write(PORT_DELAY_HI, 0xFFFF_0000, strobes=0xC)
+    s.after(markers[9] + 20)
+    s.note(s.cursor, 3)
+    for group in range(8):
+        s.write(GROUP_OFFSET + 4 * group, 60)
+    for group in range(8):
+        s.read(GROUP_OFFSET + 4 * group)
+    s.read(PORT_DELAY_LO)
+    s.read(PORT_DELAY_HI)
+    s.finish(markers[-1] + 160)
+    return s
+
+
+def switch_point():
+    s = Scenario("switch_point")
+    rng = random.Random(37)
+    indices = [0x03, 0x80, 0xFE, 0x41]
+    contexts, previous = {}, None
+    for position, index in enumerate(indices):
+        context = routed(rng, indices[(position + 1) % len(indices)], previous)
+        contexts[index] = context.words()
+        previous = context.routes()
+    # most ports have G + P equal to MARKER_DELAY, so they switch at the marker's own cycle
+    marker_delay = 21
+    offsets = [18, 20, 21, 0, 60, 17, 19, 5]
+    delays = []
+    for port in range(PORTS):
+        wanted = marker_delay - offsets[port // 4]
+        delays.append(wanted if 0 <= wanted <= 3 and port % 4 != 3 else port % 4)
+    first = configure(s, contexts, offsets, delays, marker_delay, indices[0])
+    edge = first
+    for spacing in (57, 60, 61, 58, 63, 62, 59, 64):
+        s.marker(edge)
+        edge += spacing
+
+    # markers closer than the fetch allows: one and two apart are missed, three apart both swap
+    s.note(edge, 1)
+    for gap in (1, 2, 3, 1, 2, 3):
+        s.marker(edge)
+        s.marker(edge + gap)
+        edge += 71
+    s.after(edge)
+    s.read(MISSED_COUNT)
+    s.read(STATUS)
+    edge = s.cursor + 40
+    for spacing in (45, 46, 47, 48):
+        s.marker(edge)
+        edge += spacing
+    s.finish(edge + 120)
+    return s
+
+
+def registers():
+    s = Scenario("registers")
+    rng = random.Random(41)
+    everything = [CTRL, STATUS, START_CONTEXT, MARKER_DELAY, CTX_COMMIT, CTX_READ, PARITY_STATUS, MISSED_COUNT, INFO]
+    everything += [GROUP_OFFSET + 4 * g for g in range(8)] + [PORT_DELAY_LO, PORT_DELAY_HI]
+    for address in everything:
+        s.read(address)
+
+    # unmapped and refused
+    for address in (0x024, 0x03C, 0x068, 0x0FC, 0x140, 0x800, 0xFFC):
+        s.read(address)
+        s.write(address, 0xFFFF_FFFF)
+    s.write(STATUS, 0x1)
+    s.write(INFO, 0x10)
+    s.read(INFO)
+
+    # strobes and field widths
+    s.write(START_CONTEXT, 0xA5, strobes=0x0)
+    s.read(START_CONTEXT)
+    s.write(START_CONTEXT, 0x1A5, strobes=0x1)
+    s.read(START_CONTEXT)
+    s.write(START_CONTEXT + 3, 0x5A)
+    s.read(START_CONTEXT + 1)
+    s.write(MARKER_DELAY, 0xFF)
+    s.read(MARKER_DELAY)
+    s.write(MARKER_DELAY, 0x40)
+    s.read(MARKER_DELAY)
+    s.write(MARKER_DELAY, 0x2A, strobes=0xE)
+    s.read(MARKER_DELAY)
+    s.write(CTRL, 0xFFFF_FFFE)
+    s.read(CTRL)
+    for group, value in enumerate((60, 61, 63, 0, 59, 17, 1, 60)):
+        s.write(GROUP_OFFSET + 4 * group, value)
+        s.read(GROUP_OFFSET + 4 * group)
+    s.write(GROUP_OFFSET + 4 * 4, 62, strobes=0x2)
+    s.read(GROUP_OFFSET + 4 * 4)
+    s.write(GROUP_OFFSET + 4 * 5, 61, strobes=0x0)
+    s.read(GROUP_OFFSET + 4 * 5)
+    s.write(PORT_DELAY_LO, 0xFFFF_FFFF, strobes=0x5)
+    s.read(PORT_DELAY_LO)
+    s.write(PORT_DELAY_HI, 0x1234_5678, strobes=0xA)
+    s.read(PORT_DELAY_HI)
+    s.write(PARITY_STATUS, 0xFFFF_FFFF)
+    s.read(PARITY_STATUS)
+    s.write(MISSED_COUNT, 0, strobes=0x0)
+    s.read(MISSED_COUNT)
+    s.read(CTX_COMMIT)
+    s.read(CTX_READ)
+
+    # a write and a read offered at one edge
+    s.write_read(START_CONTEXT, 0x3C, START_CONTEXT)
+    s.write_read(GROUP_OFFSET + 4 * 2, 45, GROUP_OFFSET + 4 * 2)
+    s.write_read(MARKER_DELAY, 9, START_CONTEXT)
+
+    # context buffer by bytes, and contexts stored and read back without a parity check
+    first = routed(rng, 0x10).words()
+    second = spoiled(routed(rng, 0x10).words(), 5, 12)
+    s.load(first)
+    s.check_buffer(first)
+    s.write(CTX_BUFFER + 4 * 3, 0xDEAD_BEEF, strobes=0x6)
+    mixed = list(first)
+    mixed[3] = first[3] & 0xFF00_00FF | 0x00AD_BE00
+    s.check_buffer(mixed)
+    s.load(first)
+    s.commit(0x77)
+    s.commit(0x10, strobes=0xE)
+    s.load(second)
+    s.commit(0x10)
+    s.context_read(0x77)
+    s.check_buffer(first)
+    s.context_read(0x10)
+    s.check_buffer(second)
+    s.write(CTX_READ, 0x77, strobes=0x2, slot=24)
+    s.check_buffer(second)
+
+    # the sequencer from the registers' side
+    s.write(START_CONTEXT, 0x77)
+    s.write(CTRL, 1)
+    s.read(CTRL)
+    s.after(s.cursor + 40)
+    s.read(STATUS)
+    s.marker(s.cursor + 10)
+    s.after(s.cursor + 60)
+    s.read(STATUS)
+    s.read(PARITY_STATUS)
+    s.marker(s.cursor + 10)
+    s.after(s.cursor + 60)
+    s.read(STATUS)
+    s.read(PARITY_STATUS)
+    s.read(MISSED_COUNT)
+    s.write(MISSED_COUNT, 0x1234)
+    s.read(MISSED_COUNT)
+    s.finish(s.cursor + 40)
+    return s
+
+
+def context_access():
+    s = Scenario("context_access")
+    rng = random.Random(53)
+    a, b, c = 0x21, 0x9C, 0x40
+    first_a = routed(rng, b)
+    first_b = routed(rng, a, first_a.routes())
+    other = routed(rng, c)
+    images = {a: first_a.words(), b: first_b.words(), c: other.words()}
+    marker_delay = 4
+    first = configure(s, images, [2, 5, 0, 9, 1, 3, 6, 4], [(p + 2) % 4 for p in range(PORTS)], marker_delay, a)
+    state = {"last": first - 48}
+
+    def timed(fetch_offset, extra_gap=None):
+        """Acceptance edge c of the next timed command, with a marker whose fetch lands at c + fetch_offset."""
+        accept = max(s.cursor + 12, state["last"] + 48 + marker_delay + 4 - fetch_offset)
+        accept += accept % 2
+        marker = accept + fetch_offset - marker_delay - 4
+        s.marker(marker)
+        if extra_gap:
+            s.marker(marker + extra_gap)
+        state["last"] = marker + (extra_gap or 0)
+        return accept
+
+    def idle_marker():
+        edge = max(s.cursor, state["last"] + 48)
+        s.marker(edge)
+        state["last"] = edge
+        s.after(edge + 12)
+
+    def shadow_is(index):
+        s.end = max(s.cursor, state["last"] + 20)
+        model = state_at(s, s.end)
+        assert model.shadow_valid
+        return model.shadow_index == index
+
+    def active_is(index):
+        s.end = max(s.cursor, state["last"] + 20)
+        return state_at(s, s.end).active_index == index
+
+    # CTX_READ against fetches at the cfg edge before, the mid edge of, and the cfg edge after its slot
+    for number, (fetch_offset, gap) in enumerate([(1, None), (2, None), (0, None), (1, 2), (2, None), (1, None)]):
+        read_index = c if number % 2 == 0 else None
+        accept = timed(fetch_offset, gap)
+        s.note(accept, 10 + number)
+        if read_index is None:
+            s.end = accept - 2
+            read_index = state_at(s, accept - 2).active_index
+        s.context_read(read_index, at=accept)
+        s.check_buffer(images[read_index])
+    idle_marker()
+
+    # a commit loses its slot to a fetch of the same context, so the fetch takes the old image
+    second_b = routed(rng, a, first_a.routes())
+    s.load(second_b.words())
+    if not shadow_is(a):
+        idle_marker()
+    accept = timed(1)
+    s.note(accept, 20)
+    s.commit(b, at=accept)
+    idle_marker()
+    idle_marker()
+    idle_marker()
+
+    # a commit in the slot before the fetch: the fetch takes the new image
+    third_b = routed(rng, a, second_b.routes())
+    s.load(third_b.words())
+    if not shadow_is(a):
+        idle_marker()
+    accept = timed(2)
+    s.note(accept, 21)
+    s.commit(b, at=accept)
+    idle_marker()
+    if not active_is(b):
+        idle_marker()
+
+    # commits to the active and to the shadow context change neither copy
+    second_a = routed(rng, b, third_b.routes())
+    s.load(second_a.words())
+    s.note(s.cursor, 22)
+    s.commit(a)
+    s.read(STATUS)
+    fourth_b = routed(rng, a, second_a.routes())
+    s.load(fourth_b.words())
+    s.commit(b)
+    for _ in range(4):
+        idle_marker()
+    s.read(STATUS)
+    s.context_read(b)
+    s.check_buffer(fourth_b.words())
+    s.finish(state["last"] + 120)
+    return s
+
+
+def status_clear():
+    s = Scenario("status_clear")
+    rng = random.Random(67)
+    good, bad = 0x11, 0xE7
+    good_context = routed(rng, bad)
+    bad_words = spoiled(routed(rng, good, good_context.routes()).words(), 7, 30)
+    first = configure(s, {good: good_context.words(), bad: bad_words}, [0] * 8, [0] * PORTS, 0, good)
+    s.after(first)
+
+    # a parity failure at edge s + 2 after the swap at s, against a clear at mid edge c + 1
+    for number, offset in enumerate((0, 1, -1, 0)):
+        if number:
+            s.write(CTRL, 0)
+            s.write(CTRL, 1)
+        accept = s.cursor + 40
+        accept += accept % 2
+        s.marker(accept + 1 + offset - 2 - 3)
+        s.note(accept, 10 + number)
+        s.write(PARITY_STATUS, 0x8000_0000, strobes=0x8, at=accept)
+        s.after(accept + 12)
+        s.read(PARITY_STATUS)
+        s.read(STATUS)
+
+    # no good shadow now, so every marker is missed, at edge b + 3
+    for number, offset in enumerate((0, 1, -1, 0, -1)):
+        accept = s.cursor + 40
+        accept += accept % 2
+        s.marker(accept - 30)
+        s.marker(accept + 1 + offset - 3)
+        s.note(accept, 20 + number)
+        s.write(MISSED_COUNT, 0xFFFF_FFFF, strobes=0x0 if number == 3 else 0xF, at=accept)
+        s.after(accept + 12)
+        s.read(MISSED_COUNT)
+
+    # clears that do not clear
+    s.write(PARITY_STATUS, 0x8000_0000, strobes=0x7)
+    s.read(PARITY_STATUS)
+    s.write(PARITY_STATUS, 0x7FFF_FFFF)
+    s.read(PARITY_STATUS)
+    s.finish(s.cursor + 40)
+    return s
+
+
+def parity_repair():
+    s = Scenario("parity_repair")
+    rng = random.Random(71)
+    three, seven, spare = 0x03, 0x07, 0xC4
+    context_three = routed(rng, seven)
+    context_seven = routed(rng, three, context_three.routes())
+    good_seven = context_seven.words()
+    bad_seven = spoiled(good_seven, 9, 4)
+    bad_spare = spoiled(routed(rng, three).words(), 15, 31)
+    first = configure(s, {three: context_three.words(), seven: bad_seven, spare: bad_spare},
+                      [4, 4, 8, 8, 0, 0, 2, 2], [(p // 4) % 4 for p in range(PORTS)], 6, three)
+    edge = first
+
+    def marker():
+        nonlocal edge
+        edge = max(edge + 50, s.cursor + 10)
+        s.marker(edge)
+        s.after(edge + 20)
+
+    # 3 is swapped in, its successor 7 fails, and the markers that follow are missed
+    s.note(edge, 1)
+    marker()
+    s.read(PARITY_STATUS)
+    s.read(STATUS)
+    marker()
+    marker()
+    s.read(MISSED_COUNT)
+    s.read(PARITY_STATUS)
+
+    # 7 repaired: the next missed marker fetches it again, and the one after swaps it in
+    s.load(good_seven)
+    s.commit(seven)
+    s.note(s.cursor, 2)
+    marker()
+    s.read(STATUS)
+    marker()
+    marker()
+    marker()
+    s.read(MISSED_COUNT)
+    s.read(STATUS)
+    s.write(PARITY_STATUS, 0x8000_0000)
+    s.read(PARITY_STATUS)
+
+    # clearing RUN keeps the active set, drops the shadow and ignores markers
+    s.write(CTRL, 0)
+    s.note(s.cursor, 3)
+    s.read(STATUS)
+    marker()
+    marker()
+    s.read(STATUS)
+    s.read(MISSED_COUNT)
+    s.write(START_CONTEXT, seven)
+    s.write(CTRL, 1)
+    s.after(s.cursor + 20)
+    marker()
+    marker()
+    s.read(STATUS)
+
+    # a start context whose parity bit is wrong
+    s.write(CTRL, 0)
+    s.write(START_CONTEXT, spare)
+    s.write(CTRL, 1)
+    s.after(s.cursor + 20)
+    marker()
+    s.read(PARITY_STATUS)
+    s.read(MISSED_COUNT)
+
+    # MISSED_COUNT saturates: a marker in every cycle, none with a good shadow
+    s.write(MISSED_COUNT, 0)
+    s.note(s.cursor, 4)
+    start = s.cursor + 20
+    count = 65_540
+    s.marker_run(start, count)
+    s.after(start + count + 20)
+    s.read(MISSED_COUNT)
+    s.write(MISSED_COUNT, 0)
+    s.read(MISSED_COUNT)
+    s.finish(s.cursor + 40)
+    return s
+
+
+def xrst():
+    s = Scenario("xrst")
+    rng = random.Random(79)
+    indices = [0x31, 0x62, 0x93]
+    contexts, previous = {}, None
+    for position, index in enumerate(indices):
+        context = routed(rng, indices[(position + 1) % 3], previous)
+        contexts[index] = context.words()
+        previous = context.routes()
+    offsets = [1, 7, 3, 0, 12, 2, 5, 9]
+    delays = [(3 * p) % 4 for p in range(PORTS)]
+    kept = routed(rng, 0x11).words()
+
+    def start_running():
+        for group, offset in enumerate(offsets):
+            s.write(GROUP_OFFSET + 4 * group, offset, free=True)
+        low, high = packed_delays(delays)
+        s.write(PORT_DELAY_LO, low, free=True)
+        s.write(PORT_DELAY_HI, high, free=True)
+        s.write(MARKER_DELAY, 7, free=True)
+        s.write(START_CONTEXT, indices[0], free=True)
+        s.write(CTRL, 1, free=True)
+        return s.cursor + 40
+
+    def traffic(edge, count):
+        for n in range(count):
+            s.marker(edge + 53 * n)
+        s.after(edge + 53 * count)
+        return edge + 53 * (count - 1)
+
+    first = configure(s, contexts, offsets, delays, 7, indices[0])
+    s.load(kept)
+    last = traffic(max(first, s.cursor), 4)
+
+    # xrst_n right after a write is accepted: the write acts at its mid edge, before the reset reaches
+    # the registers, so it is answered OKAY and then cleared by the reset
+    accept = max(s.cursor + 8, last + 30)
+    accept += accept % 2
+    s.note(accept, 1)
+    s.write(START_CONTEXT, 0x5A, at=accept)
+    s.xrst(accept + 1, accept + 25)
+    release = accept + 25
+    s.write(GROUP_OFFSET + 4 * 3, 17, free=True, at=release)
+    s.marker(release + 80)
+    s.after(release + 64)
+    for address in (CTRL, STATUS, START_CONTEXT, MARKER_DELAY, PARITY_STATUS, MISSED_COUNT,
+                    GROUP_OFFSET, GROUP_OFFSET + 12, PORT_DELAY_LO, PORT_DELAY_HI):
+        s.read(address)
+    s.check_buffer(kept)
+    s.read(MISSED_COUNT)
+    last = traffic(start_running(), 4)
+
+    # xrst_n right after a read is accepted
+    accept = max(s.cursor, last + 30) + 8
+    accept += accept % 2
+    s.note(accept, 2)
+    s.read(INFO, at=accept)
+    s.xrst(accept + 1, accept + 21)
+    release = accept + 21
+    s.read(INFO, free=True, at=release)
+    s.after(release + 40)
+    last = traffic(start_running(), 4)
+
+    # xrst_n while a write response waits for axi_bready
+    accept = max(s.cursor, last + 30) + 8
+    accept += accept % 2
+    s.note(accept, 3)
+    s.write(START_CONTEXT, 0x66, at=accept, hold=16, flags={"wait_rule"})
+    s.xrst(accept + 10, accept + 30)
+    release = accept + 30
+    s.after(release + 40)
+    s.read(START_CONTEXT)
+    s.read(CTRL)
+    last = traffic(start_running(), 3)
+    s.read(STATUS)
+    s.finish(last + 120)
+    return s
+
+
+def axi_reset():
+    s = Scenario("axi_reset")
+    rng = random.Random(83)
+    a, b, spare = 0x0A, 0xB0, 0x5C
+    context_a = routed(rng, b)
+    context_b = routed(rng, a, context_a.routes())
+    spare_words = routed(rng, spare).words()
+    kept = routed(rng, 0x22).words()
+    other = routed(rng, 0x33).words()
+    marker_delay = 2
+    first = configure(s, {a: context_a.words(), b: context_b.words(), spare: spare_words},
+                      [6, 0, 3, 3, 9, 1, 0, 2], [p % 4 for p in range(PORTS)], marker_delay, a)
+    s.load(kept)
+    s.after(first)
+
+    def arst_after(accept, length=12):
+        s.arst(accept + 1, accept + 1 + length)
+        return accept + 1 + length
+
+    # axi_aresetn alone while idle, with a swap inside the reset
+    low = s.cursor + 10
+    s.note(low, 1)
+    s.marker(low - marker_delay)
+    s.arst(low, low + 12)
+    s.write(START_CONTEXT, 0x21, free=True, at=low + 12)
+    s.read(START_CONTEXT, free=True)
+    s.check_buffer(kept)
+
+    # during a register write: done in full or not at all
+    accept = s.cursor + 10
+    accept += accept % 2
+    s.note(accept, 2)
+    s.write(START_CONTEXT, 0x99, at=accept)
+    release = arst_after(accept)
+    s.read_either(START_CONTEXT, (0x21, 0x99), at=release)
+    s.write(START_CONTEXT, a, free=True)
+    s.check_buffer(kept)
+
+    # during a commit
+    s.load(other)
+    accept = s.cursor + 10
+    accept += accept % 2
+    s.note(accept, 3)
+    s.commit(spare, at=accept)
+    release = arst_after(accept)
+    s.context_read(spare, free=True, at=release)
+    s.check_buffer(spare_words, other)
+    s.load(spare_words)
+    s.commit(spare, free=True)
+
+    # during a context read
+    s.load(kept)
+    accept = s.cursor + 10
+    accept += accept % 2
+    s.note(accept, 4)
+    s.context_read(a, at=accept)
+    release = arst_after(accept)
+    s.check_buffer(kept, context_a.words(), at=release)
+
+    # during a read
+    accept = s.cursor + 10
+    accept += accept % 2
+    s.note(accept, 5)
+    s.read(INFO, at=accept)
+    release = arst_after(accept, 20)
+    s.read(INFO, free=True, at=release)
+
+    # nothing behind the interface moved
+    for address in (CTRL, MARKER_DELAY, PARITY_STATUS, MISSED_COUNT, GROUP_OFFSET, GROUP_OFFSET + 16, PORT_DELAY_LO):
+        s.read(address, free=True)
+    end = s.cursor + 60
+    for edge in range(first + 30, end, 90):
+        s.marker(edge)
+    s.finish(end + 60)
+    return s
+
+
+def main(names):
+    runs = {function.__name__: function for function in (workload, deskew, switch_point, registers, context_access,
+                                                         status_clear, parity_repair, xrst, axi_reset)}
+    CASES.mkdir(parents=True, exist_ok=True)
+    for name in names or runs:
+        scenario = runs[name]()
+        model = simulate(scenario)
+        program = program_lines(scenario, model)
+        (CASES / f"{name}_program.hex").write_text("\n".join(program) + "\n")
+        (CASES / f"{name}_contexts.hex").write_text("\n".join(context_lines(scenario)) + "\n")
+        swaps = sum(1 for _, kind, _ in model.events if kind == "swap")
+        print(f"{name}: {scenario.end} cycles, {len(program) - 1} ops, {len(scenario.images)} images, {swaps} swaps, "
+              f"{100 * unchecked_fraction(scenario, model):.1f}% of output words unchecked")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
