@@ -174,11 +174,13 @@ module xbar_registers #(
   end
 
   // offsets
-  always_ff @(posedge xclk) begin
-    if (x_reset)
-      group_offset <= '0;
-    else if (write_apply && write_group_offset && write_strobe[0])
-      group_offset[6*write_group +: 6] <= write_data[5:0];
+  for (genvar g = 0; g < 8; g++) begin : g_group_offset
+    always_ff @(posedge xclk) begin
+      if (x_reset)
+        group_offset[6*g +: 6] <= '0;
+      else if (write_apply && write_group_offset && write_strobe[0] && write_group == 3'(g))
+        group_offset[6*g +: 6] <= write_data[5:0];
+    end
   end
 
   always_ff @(posedge xclk) begin
@@ -225,6 +227,17 @@ module xbar_registers #(
 
   assign read_word = read_address[11:2];
 
+  // group offset read select
+  logic [5:0] read_offset;
+
+  always_comb begin
+    read_offset = '0;
+    for (int g = 0; g < 8; g++) begin
+      if (read_word[2:0] == 3'(g))
+        read_offset = group_offset[6*g +: 6];
+    end
+  end
+
   always_comb begin
     read_value = '0;
     read_mapped = 1'b1;
@@ -259,7 +272,7 @@ module xbar_registers #(
         read_value = port_delay[63:32];
       default: begin
         if (read_word[9:3] == 7'h02)
-          read_value[5:0] = group_offset[6*read_word[2:0] +: 6];
+          read_value[5:0] = read_offset;
         else if (read_word[9:4] == 6'h04)
           read_value = buffer_read_data;
         else
