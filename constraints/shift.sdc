@@ -1,0 +1,64 @@
+# scan shift mode; times in ps, loads in fF
+
+# scan clocks
+# cfg_clk is xclk itself in this mode, passed by the open divider gate, so it needs no clock of its own.
+create_clock -name xclk -period 10000 [get_ports xclk]
+create_clock -name pt_clk -period 10000 [get_ports pt_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode
+# every scan flop takes its scan input while shifting
+set_case_analysis 1 [get_ports scan_en]
+# test_mode holds the divider's clock gate open, so xclk reaches the cfg_clk tree
+set_case_analysis 1 [get_ports test_mode]
+
+# port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the macros have a typical view only, so they take twice the cell derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x128}]
+
+source /opt/signoff/sdc.tcl
+set xclk_arrival [at_mean_arrival xclk]
+set pt_clk_arrival [at_mean_arrival pt_clk]
+
+# scan chain ends
+# chains 14 and 15 hold the pass-through flops, the others the xclk and cfg_clk flops
+set scan_xclk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set scan_xclk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set_input_delay {*}$xclk_arrival -max 400 $scan_xclk_inputs
+set_input_delay {*}$xclk_arrival -min 0 $scan_xclk_inputs
+set_output_delay {*}$xclk_arrival -max 450 $scan_xclk_outputs
+set_output_delay {*}$xclk_arrival -min 0 $scan_xclk_outputs
+set_input_delay {*}$pt_clk_arrival -max 400 [get_ports {scan_in[14] scan_in[15]}]
+set_input_delay {*}$pt_clk_arrival -min 0 [get_ports {scan_in[14] scan_in[15]}]
+set_output_delay {*}$pt_clk_arrival -max 450 [get_ports {scan_out[14] scan_out[15]}]
+set_output_delay {*}$pt_clk_arrival -min 0 [get_ports {scan_out[14] scan_out[15]}]
+
+# functional ports at the scan rate
+set xclk_inputs [get_ports {in_data* in_barrier axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
+set xclk_outputs [get_ports {out_data* cfg_clk_phase axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
+set_input_delay {*}$xclk_arrival -max 400 $xclk_inputs
+set_input_delay {*}$xclk_arrival -min 0 $xclk_inputs
+set_output_delay {*}$xclk_arrival -max 450 $xclk_outputs
+set_output_delay {*}$xclk_arrival -min 0 $xclk_outputs
+set_input_delay {*}$pt_clk_arrival -max 400 [get_ports pt_in*]
+set_input_delay {*}$pt_clk_arrival -min 0 [get_ports pt_in*]
+set_output_delay {*}$pt_clk_arrival -max 450 [get_ports pt_out*]
+set_output_delay {*}$pt_clk_arrival -min 0 [get_ports pt_out*]
+
+# asynchronous resets
+# xrst_n and axi_aresetn are asserted asynchronously and reach only the reset synchronizers,
+# which release on their own clock. The bound is the one of functional mode.
+set_max_delay 600 -ignore_clock_latency -from [get_ports {xrst_n axi_aresetn}]
+# the synchronizers' first stages absorb any arrival time, so there is no hold requirement
+set_false_path -hold -from [get_ports {xrst_n axi_aresetn}]
