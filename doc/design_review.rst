@@ -37,7 +37,7 @@ the changed plan. Testbench runs are named by their plusargs.
      - ``MARKER_DELAY`` (0 to 63) and a 64-flop shift register ahead of the
        marker copies. The switch point is defined as the marker's
        emulation cycle.
-     - ``+test=marker_align``, with a nonzero ``MARKER_DELAY`` and mixed
+     - ``+test=switch_point``, with a nonzero ``MARKER_DELAY`` and mixed
        offsets, checking the exact word at which each port changes context.
    * - R3
      - ``CTX_READ`` can return the successor's data. A read granted at a cfg
@@ -47,8 +47,9 @@ the changed plan. Testbench runs are named by their plusargs.
      - Commits and reads are granted only at mid edges, and the buffer
        captures the read data at the following cfg edge. A request that loses
        its mid edge to a fetch is retried two xclk cycles later.
-     - ``+test=ctx_read_phase``, with ``CTX_READ`` in both divider phases
-       while swaps and fetches run, and ``+test=axi_collisions``.
+     - ``+test=context_access``, with ``CTX_READ`` in both divider phases
+       while swaps and fetches run, and commits that lose their mid edge to
+       a fetch.
    * - R4
      - The cfg_clk domain is never reset by ``xrst_n``. cfg_clk stopped during
        ``xrst_n``, so a synchronous reset there saw no edge, and a write
@@ -60,7 +61,7 @@ the changed plan. Testbench runs are named by their plusargs.
        asserted by ``axi_aresetn`` clears the handshake state and pending
        commands and holds all AXI valid and ready outputs low. R14 and R16
        complete the fix.
-     - ``+test=reset_xrst`` and ``+test=reset_axi``, each reset alone in
+     - ``+test=xrst`` and ``+test=axi_reset``, each reset alone in
        mid-traffic with an access in the first cycle after it ends, and the
        four-state simulation in which no control output is unknown after
        reset.
@@ -72,9 +73,9 @@ the changed plan. Testbench runs are named by their plusargs.
      - A marker that finds no good shadow counts in ``MISSED_COUNT`` and
        starts a new fetch of the same successor. The effect of clearing RUN
        on the active and shadow sets is specified.
-     - ``+test=parity_recovery``, with missed markers counted, the context
-       repaired over AXI4-Lite and sequencing resumed at the next marker, and
-       ``+test=run_control``.
+     - ``+test=parity_repair``, with missed markers counted, the context
+       repaired over AXI4-Lite, sequencing resumed at the next marker, and
+       RUN cleared and set again.
    * - R6
      - A register behind a clock gate is not cleared by a synchronous reset,
        because the gate stays closed during reset. The context buffer kept
@@ -83,8 +84,8 @@ the changed plan. Testbench runs are named by their plusargs.
      - Every gated register that reset must clear has the reset in its gate
        enable. The context buffer is specified as not reset and keeps its
        image.
-     - ``+test=reset_axi``, reading the buffer back after ``axi_aresetn``,
-       and ``+test=reset_xrst``, checking that all outputs drive zero.
+     - ``+test=axi_reset``, reading the buffer back after ``axi_aresetn``,
+       and ``+test=xrst``, checking that all outputs drive zero.
    * - R7
      - A cfg_clk write acted in two xclk cycles. A clear of
        ``PARITY_STATUS`` could erase an error recorded in the second cycle,
@@ -154,8 +155,8 @@ the changed plan. Testbench runs are named by their plusargs.
      - Synchronous resets are driven from a synchronizer output whose
        assertion and release are both synchronous. The asynchronously
        asserted output only forces the AXI4-Lite outputs low.
-     - ``+test=reset_axi`` and ``+test=reset_xrst``, with the reset asserted
-       in the cycle of a ``CTX_COMMIT``, and the signoff crossings check.
+     - ``+test=axi_reset`` and ``+test=xrst``, with the reset asserted in
+       the cycle of a ``CTX_COMMIT``, and the signoff crossings check.
    * - R14
      - ``xrst_n`` alone during an accepted AXI4-Lite transfer stops cfg_clk,
        and the master waits for its response forever.
@@ -163,7 +164,7 @@ the changed plan. Testbench runs are named by their plusargs.
      - The divider is reset only when both resets are low, so cfg_clk and the
        AXI4-Lite handshake keep running. The readies are held low, and each
        accepted transfer completes with SLVERR.
-     - ``+test=reset_xrst``, with ``xrst_n`` during an accepted write and an
+     - ``+test=xrst``, with ``xrst_n`` during an accepted write and an
        accepted read.
    * - R15
      - The marker path is one cycle short. Alignment needs a marker delay of
@@ -172,7 +173,7 @@ the changed plan. Testbench runs are named by their plusargs.
      - The marker is delayed ``MARKER_DELAY`` + 1 cycles after the pin
        register, using all 64 flops, so ``MARKER_DELAY`` = G + P aligns over
        the full range.
-     - ``+test=marker_align`` at G = 60, P = 3 and ``MARKER_DELAY`` = 63.
+     - ``+test=switch_point`` at G = 60, P = 3 and ``MARKER_DELAY`` = 63.
    * - R16
      - A command frozen in the cfg_clk domain by ``xrst_n``, or a random state
        at power-up, can act on the xclk side when the reset is released.
@@ -180,5 +181,5 @@ the changed plan. Testbench runs are named by their plusargs.
      - The command gate ignores all commands from the cfg_clk side after
        the xclk reset is released, until it has seen the cfg_clk side's reset
        asserted and released.
-     - ``+test=reset_xrst``, with a command pending when the reset is
+     - ``+test=xrst``, with a write and a commit pending when the reset is
        asserted, and the gate-level runs from random starts.

@@ -90,7 +90,12 @@ def words():
 
 
 def switch_point():
-    """A marker sent with MARKER_DELAY = G + P switches exactly at its own cycle."""
+    """A marker sent with MARKER_DELAY = G + P switches exactly at its own cycle, up to the longest lane."""
+    for group_offset, port_delay in ((5, 2), (60, 3)):
+        switch_point_at(group_offset, port_delay)
+
+
+def switch_point_at(group_offset, port_delay):
     rng = random.Random(13)
     first, second = ClosNetwork(), ClosNetwork()
     sources = list(range(PORTS))
@@ -98,29 +103,34 @@ def switch_point():
     for output in range(PORTS):
         first.add(sources[output], output)
         second.add(sources[(output + 1) % PORTS], output)
+    delay = group_offset + port_delay
     model = XbarModel()
     model.memory[1] = Context.from_network(first, 2).words()
     model.memory[2] = Context.from_network(second, 1).words()
-    model.group_offset = [5] * 8
-    model.port_delay = [2] * PORTS
-    model.marker_delay = 7
+    model.group_offset = [group_offset] * 8
+    model.port_delay = [port_delay] * PORTS
+    model.marker_delay = delay
     model.start_context = 1
-    for edge in range(401):
+    for edge in range(401 + delay):
         model.clock(edge, False, edge in (100, 200, 203, 300, 301, 302), [])
         if edge == 10:
             model.run = True
             model.fetches[11] = 1
     swaps = [edge for edge, kind, _ in model.events if kind == "swap"]
     missed = [edge for edge, kind, _ in model.events if kind == "missed"]
-    expect(swaps == [110, 210, 213, 310], f"swaps at {swaps}")
-    expect(missed == [311, 312] and model.missed_count == 2, f"missed at {missed}")
-    expect(all(kind == ZERO for kind, *_ in model.expected(114)), "no context is active before the first swap")
+    name = f"G={group_offset} P={port_delay}"
+    expect(swaps == [edge + delay + 3 for edge in (100, 200, 203, 300)], f"{name}: swaps at {swaps}")
+    expect(missed == [304 + delay, 305 + delay] and model.missed_count == 2, f"{name}: missed at {missed}")
+    idle = model.expected(107 + delay)
+    expect(all(kind == ZERO for kind, *_ in idle), f"{name}: a context is active before the first swap")
+    # the last word on the old route was sampled at edge 199, the first on the new one at edge 200
+    sample = 208 + delay
     for output in range(PORTS):
-        before, after = model.expected(214)[output], model.expected(215)[output]
-        expect(before[0] == after[0] == DATA, f"port {output} is not routed")
-        expect(before[1] != after[1], f"port {output} keeps its source across the swap")
-        # the last word on the old route was sampled at edge 199, the first on the new one at edge 200
-        expect(214 - before[2] == 199 and 215 - after[2] == 200, f"port {output} switches at the wrong word")
+        before, after = model.expected(sample - 1)[output], model.expected(sample)[output]
+        expect(before[0] == after[0] == DATA, f"{name}: port {output} is not routed")
+        expect(before[1] != after[1], f"{name}: port {output} keeps its source across the swap")
+        expect(sample - 1 - before[2] == 199 and sample - after[2] == 200,
+               f"{name}: port {output} switches at the wrong word")
 
 
 def clears():

@@ -16,10 +16,12 @@ class ClosNetwork:
     choice is blocked (the network is then only rearrangeably nonblocking).
     """
 
-    def __init__(self, middle_switches=15):
+    def __init__(self, middle_switches=15, first_middle=0):
         if not 8 <= middle_switches <= 16:
             raise ValueError(f"MIDDLE_SWITCHES {middle_switches} is outside 8 to 16")
         self.middle_switches = middle_switches
+        # a new path prefers middle switches from first_middle upwards, wrapping round
+        self.first_middle = first_middle
         self.paths = {}
         self.uplinks = {}
         self.downlinks = {}
@@ -45,7 +47,8 @@ class ClosNetwork:
             return
         shared = lambda middle: self._carries(self.uplinks, (source // SWITCH_PORTS, middle), source) + \
             self._carries(self.downlinks, (middle, output // SWITCH_PORTS), source)
-        middle = min(choices, key=lambda middle: (-shared(middle), middle))
+        rank = lambda middle: (middle - self.first_middle) % self.middle_switches
+        middle = min(choices, key=lambda middle: (-shared(middle), rank(middle)))
         self._connect(source, output, middle)
 
     def remove(self, output):

@@ -4,23 +4,23 @@ import sys
 from pathlib import Path
 
 from clos import PORTS, ClosNetwork
-from context import Context, select_width
+from context import Context, payload_from_words, select_width
 from program import Scenario, context_lines, program_lines, simulate, state_at, unchecked_fraction
 from xbar_model import (CTRL, GROUP_OFFSET, INFO, MARKER_DELAY, MISSED_COUNT, PARITY_STATUS, PORT_DELAY_HI,
-                        PORT_DELAY_LO, START_CONTEXT, STATUS, CTX_BUFFER, CTX_COMMIT, CTX_READ)
+                        PORT_DELAY_LO, START_CONTEXT, STATUS, CTX_BUFFER, CTX_COMMIT, CTX_READ, INGRESS_STAGE, word)
 
 MIDDLE_SWITCHES = 15
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
-def routed(rng, successor, previous=None, disabled=(), zeroed=(), m=MIDDLE_SWITCHES):
+def routed(rng, successor, previous=None, disabled=(), zeroed=(), m=MIDDLE_SWITCHES, first_middle=0):
     """A context that routes a random permutation, every output moved away from its source in previous."""
     while True:
         sources = list(range(PORTS))
         rng.shuffle(sources)
         if previous is None or all(sources[q] != previous[q] for q in range(PORTS)):
             break
-    network = ClosNetwork(m)
+    network = ClosNetwork(m, first_middle)
     order = list(range(PORTS))
     rng.shuffle(order)
     for output in order:
@@ -61,13 +61,50 @@ def configure(s, contexts, offsets, delays, marker_delay, start, run=True):
     return s.cursor + 40
 
 
+def links(context):
+    """(ingress switch, middle switch) and (middle switch, egress switch) of every enabled output."""
+    found = {}
+    for port in range(PORTS):
+        j = context.egress[port]
+        if not context.enable[port] or j >= context.middle_switches:
+            continue
+        k = port // 8
+        i = context.middle[j][k]
+        source = 8 * i + context.ingress[i][j]
+        found.setdefault(("ingress", i, j), source)
+        found.setdefault(("middle", j, k), source)
+    return found
+
+
+def check_links(scenario, contexts):
+    """Every switch output carries checked words in which each of the 16 bits is seen high and low."""
+    model = state_at(scenario, scenario.end)
+    swaps = [(edge, index) for edge, kind, index in model.events if kind == "swap"]
+    ones, zeros = {}, {}
+    for (edge, index), (stop, _) in zip(swaps, swaps[1:]):
+        context = Context.from_payload(MIDDLE_SWITCHES, payload_from_words(contexts[index])[0])
+        for link, source in links(context).items():
+            shift = INGRESS_STAGE + model.group_offset[source // 4] + model.port_delay[source]
+            for cycle in range(edge + 4 - shift, stop - 2 - shift):
+                value = word(source, cycle)
+                ones[link] = ones.get(link, 0) | value
+                zeros[link] = zeros.get(link, 0) | ~value & 0xFFFF
+    wanted = [("ingress", i, j) for i in range(4) for j in range(MIDDLE_SWITCHES)]
+    wanted += [("middle", j, k) for j in range(MIDDLE_SWITCHES) for k in range(4)]
+    missing = [link for link in wanted if ones.get(link) != 0xFFFF or zeros.get(link) != 0xFFFF]
+    if missing:
+        raise ValueError(f"{scenario.name}: switch outputs not fully exercised: {missing}")
+
+
 def workload():
     s = Scenario("workload")
     rng = random.Random(11)
     indices = [5, 200, 33, 129, 255, 64]
     contexts, previous = {}, None
+    # each context starts its search for a middle switch at another one, so every switch output is used
     for position, index in enumerate(indices):
-        context = routed(rng, indices[(position + 1) % len(indices)], previous)
+        context = routed(rng, indices[(position + 1) % len(indices)], previous,
+                         first_middle=8 * position % MIDDLE_SWITCHES)
         contexts[index] = context.words()
         previous = context.routes()
     offsets = [3, 0, 7, 12, 1, 5, 9, 2]
@@ -79,6 +116,7 @@ def workload():
     start = markers[1] + 60
     s.window(start, start + 2000)
     s.finish(markers[-1] + 120)
+    check_links(s, contexts)
     return s
 
 
@@ -156,7 +194,21 @@ def switch_point():
     for spacing in (45, 46, 47, 48):
         s.marker(edge)
         edge += spacing
-    s.finish(edge + 120)
+
+    # the longest lanes: G = 60 and P = 3 with MARKER_DELAY = 63, and a few shorter ports beside them
+    s.after(edge)
+    s.note(s.cursor, 2)
+    for group in range(8):
+        s.write(GROUP_OFFSET + 4 * group, 60)
+    low, high = packed_delays([3 if port % 4 != 3 else port // 4 % 3 for port in range(PORTS)])
+    s.write(PORT_DELAY_LO, low)
+    s.write(PORT_DELAY_HI, high)
+    s.write(MARKER_DELAY, 63)
+    edge = s.cursor + 80
+    for spacing in (66, 67, 70, 71, 64):
+        s.marker(edge)
+        edge += spacing
+    s.finish(edge + 150)
     return s
 
 
@@ -223,6 +275,19 @@ def registers():
     mixed = list(first)
     mixed[3] = first[3] & 0xFF00_00FF | 0x00AD_BE00
     s.check_buffer(mixed)
+
+    # every byte lane of every buffer word written once with its strobe high and once with it low
+    lanes = random.Random(43)
+    patterns = [0x1, 0x2, 0x4, 0x8, 0x3, 0xC, 0x5, 0xA, 0x6, 0x9, 0x7, 0xB, 0xD, 0xE, 0x1, 0xE]
+    for number in range(2):
+        for w, pattern in enumerate(patterns):
+            strobes = pattern if number == 0 else pattern ^ 0xF
+            change = sum(lanes.randrange(1, 256) << 8 * byte for byte in range(4))
+            data = mixed[w] ^ change
+            mask = sum(0xFF << 8 * byte for byte in range(4) if strobes >> byte & 1)
+            s.write(CTX_BUFFER + 4 * w, data, strobes=strobes)
+            mixed[w] = mixed[w] & ~mask | data & mask
+        s.check_buffer(mixed)
     s.load(first)
     s.commit(0x77)
     s.commit(0x10, strobes=0xE)
@@ -485,6 +550,11 @@ def xrst():
     offsets = [1, 7, 3, 0, 12, 2, 5, 9]
     delays = [(3 * p) % 4 for p in range(PORTS)]
     kept = routed(rng, 0x11).words()
+    images = random.Random(89)
+    spare, target = 0x2E, indices[0] ^ 1
+    spare_old = routed(images, spare).words()
+    spare_new = routed(images, spare).words()
+    target_new = routed(images, indices[1]).words()
 
     def start_running():
         for group, offset in enumerate(offsets):
@@ -503,7 +573,7 @@ def xrst():
         s.after(edge + 53 * count)
         return edge + 53 * (count - 1)
 
-    first = configure(s, contexts, offsets, delays, 7, indices[0])
+    first = configure(s, {**contexts, spare: spare_old}, offsets, delays, 7, indices[0])
     s.load(kept)
     last = traffic(max(first, s.cursor), 4)
 
@@ -546,6 +616,72 @@ def xrst():
     s.after(release + 40)
     s.read(START_CONTEXT)
     s.read(CTRL)
+    last = traffic(start_running(), 3)
+    s.read(STATUS)
+
+    # xrst_n seen at the cfg edge that accepts a write: it is pending through the reset, answered SLVERR
+    # once, and has no effect after the release
+    accept = max(s.cursor, last + 30) + 8
+    accept += accept % 2
+    s.note(accept, 4)
+    s.write(PORT_DELAY_HI, packed_delays(delays)[1] ^ 0xFFFF_FFFF, at=accept)
+    s.xrst(accept, accept + 20)
+    release = accept + 20
+    s.after(release + 40)
+    s.read(PORT_DELAY_HI)
+    s.read(PORT_DELAY_LO)
+    s.read(CTRL)
+    last = traffic(start_running(), 2)
+
+    # a commit that lost its mid edge to a fetch is still pending when xrst_n falls, so the context keeps
+    # its old image
+    s.load(spare_new)
+    marker = max(s.cursor, last + 53)
+    marker += marker % 2
+    # the swap at marker + 7 + 3 fetches at the commit's mid edge
+    accept = marker + 7 + 3
+    s.marker(marker)
+    s.note(accept, 5)
+    s.commit(spare, at=accept)
+    s.xrst(accept + 2, accept + 22)
+    release = accept + 22
+    s.after(release + 40)
+    s.context_read(spare)
+    s.check_buffer(spare_old)
+    last = traffic(start_running(), 2)
+
+    # a marker in flight when xrst_n falls is lost, even when MARKER_DELAY and RUN are set again before it
+    # would have reached the end of the delay line
+    marker = max(s.cursor, last + 53)
+    s.note(marker, 6)
+    s.marker(marker)
+    s.xrst(marker + 2, marker + 8)
+    release = marker + 8
+    s.write(MARKER_DELAY, 63, free=True, at=release)
+    s.write(START_CONTEXT, indices[0], free=True)
+    s.write(CTRL, 1, free=True)
+    s.after(marker + 100)
+    s.read(STATUS)
+    s.read(MISSED_COUNT)
+    s.read(MARKER_DELAY)
+    marker = s.cursor + 10
+    s.marker(marker)
+    s.after(marker + 100)
+    s.read(STATUS)
+
+    # a commit whose mid edge is the first edge that sees xrst_n low is done in full at its own index
+    s.load(target_new)
+    accept = s.cursor + 8
+    accept += accept % 2
+    s.note(accept, 7)
+    s.commit(target, at=accept)
+    s.xrst(accept + 1, accept + 21)
+    release = accept + 21
+    s.after(release + 40)
+    s.context_read(target)
+    s.check_buffer(target_new)
+    s.context_read(indices[0])
+    s.check_buffer(contexts[indices[0]])
     last = traffic(start_running(), 3)
     s.read(STATUS)
     s.finish(last + 120)
