@@ -52,8 +52,9 @@ Clocks
      - requirement
    * - ``xclk``
      - the chip PLL
-     - 1.0 GHz. The block divides it by two for cfg_clk, and the chip's
-       AXI4-Lite master must run from the same source.
+     - 1.0 GHz, high for 500 ps. The block makes cfg_clk from every second
+       xclk pulse, and the chip's AXI4-Lite master must run from the same
+       source.
    * - ``pt_clk``
      - the trace block's clock
      - 900 MHz, asynchronous to xclk. The trace block and the trace memory
@@ -62,11 +63,17 @@ Clocks
      - the chip's test clock
      - 100 MHz on both ports, with ``test_mode`` high
 
-cfg_clk is made inside the block and never leaves it. Its rising edges follow
-every second xclk rising edge, with the cfg_clk leaves about 70 ps after the
-xclk leaves (420 ps and 350 ps of insertion at SS). The Liberty model carries
-these insertion delays, so the chip times the ports against the ``xclk`` and
-``pt_clk`` pins only.
+cfg_clk is made inside the block and never leaves it. A clock gate at the xclk
+entry passes every second xclk pulse, so cfg_clk has the xclk high time in a
+2,000 ps period. Its rising edges follow every second xclk rising edge, with
+the cfg_clk leaves about 70 ps after the xclk leaves (420 ps and 350 ps of
+insertion at SS). The Liberty model carries these insertion delays, so the
+chip times the ports against the ``xclk`` and ``pt_clk`` pins only.
+
+Both clocks rise in the same instant at the gate, so a zero-delay simulation
+of the block's RTL or netlist keeps every transfer between xclk and cfg_clk.
+With ``test_mode`` high the gate is open and cfg_clk is xclk, which is how the
+cfg_clk flops are scanned.
 
 AXI4-Lite clock phase
 ---------------------

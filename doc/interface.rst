@@ -104,19 +104,21 @@ The AXI4-Lite signals are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``
 ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``,
 ``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``,
 ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``. They are sampled and driven on the
-rising edge of cfg_clk, which is xclk divided by two inside the block. The AXI
-master aligns to cfg_clk with ``cfg_clk_phase``: a cfg_clk rising edge
+rising edge of cfg_clk, which the block makes from every second xclk pulse.
+The AXI master aligns to cfg_clk with ``cfg_clk_phase``: a cfg_clk rising edge
 coincides with the xclk rising edge at which ``cfg_clk_phase`` rises.
 
 Clocks and phases
 -----------------
 
-cfg_clk rises at every second xclk rising edge. An xclk edge that is also a
-cfg_clk edge is a *cfg edge*, and the xclk edge halfway between two cfg edges
-is a *mid edge*. Every command from the cfg_clk side takes effect at a mid
-edge, as a pulse of exactly one xclk cycle. The context memories serve the
-register interface only at mid edges, so that their read data are captured at
-the following cfg edge.
+cfg_clk rises at every second xclk rising edge. A clock gate inside the block
+passes every second xclk pulse, so cfg_clk is high for 500 ps of its 2,000 ps
+period. With ``test_mode`` high the gate is open and cfg_clk is xclk. An xclk
+edge that is also a cfg_clk edge is a *cfg edge*, and the xclk edge halfway
+between two cfg edges is a *mid edge*. Every command from the cfg_clk side
+takes effect at a mid edge, as a pulse of exactly one xclk cycle. The context
+memories serve the register interface only at mid edges, so that their read
+data are captured at the following cfg edge.
 
 Data path
 ---------
@@ -144,12 +146,16 @@ until 64 cycles have passed after ``xrst_n`` is released.
 Clos network
 ------------
 
-With ``MIDDLE_SWITCHES`` = m (default 15, 8 to 16 accepted), the network has
+With ``MIDDLE_SWITCHES`` = m (default 12, 8 to 16 accepted), the network has
 four ingress switches, m middle switches and four egress switches. Ingress
 switch i takes ports 8i to 8i+7 and sends one word to each middle switch.
 Middle switch j takes one word from each ingress switch and sends one to each
-egress switch. Egress switch k drives output ports 8k to 8k+7. At m = 15
-(m = 2n - 1 with n = 8) the network is strictly nonblocking.
+egress switch. Egress switch k drives output ports 8k to 8k+7. The block is
+built with m = 12, at which the network is rearrangeably but not strictly
+nonblocking. Every one-to-one routing can be set up, but the compile software
+may have to move paths already routed when it adds one. Contexts are swapped
+whole, so this costs nothing at run time. From m = 15 (2n - 1 with n = 8) up
+the network is strictly nonblocking.
 
 .. list-table:: Selects
    :header-rows: 1
@@ -168,7 +174,7 @@ egress switch. Egress switch k drives output ports 8k to 8k+7. At m = 15
      - the word sent to egress switch k is the one from ingress switch = select
    * - egress port p
      - 32
-     - E = ceil(log2 m)
+     - E = ceil(log2 m), 4 at m = 12
      - output port p (egress switch p / 8) takes the word from middle switch = select
    * - enable p
      - 32
@@ -207,10 +213,10 @@ bit 0 in this order, with E = ceil(log2 m):
      - 20m + 32E + 32
      - 8
 
-At m = 15 the fields take 468 bits. The remaining payload bits are ignored and
-should be written as zero. The order places the ingress selects in the western
-context memories and the egress selects and enables in the eastern ones, next
-to the switches that they serve.
+At m = 12 (E = 4) the fields take 408 bits. The remaining payload bits are
+ignored and should be written as zero. The order places the ingress selects in
+the western context memories and the egress selects and enables in the eastern
+ones, next to the switches that they serve.
 
 Registers
 ---------
@@ -271,7 +277,7 @@ byte by byte, except where the table says otherwise.
      - ``INFO``
      - RO
      - [7:0] MIDDLE_SWITCHES
-     - m
+     - m (12 as built)
    * - 0x040 + 4g
      - ``GROUP_OFFSET`` g (g = 0 to 7)
      - RW
@@ -424,8 +430,8 @@ Resets
        either done in full before the reset or not at all.
    * - both low
      - As both rows above, with every AXI valid and ready output low. cfg_clk
-       also stops, and the divider restarts in a known phase when either reset
-       is released. ``cfg_clk_phase`` is low while cfg_clk is stopped.
+       also stops low, and the divider restarts in a known phase when either
+       reset is released. ``cfg_clk_phase`` is low while cfg_clk is stopped.
    * - pass-through
      - has no reset. ``pt_out`` follows ``pt_in`` two pt_clk cycles later.
 

@@ -43,8 +43,8 @@ minimum external delay is 0 ps on all ports.
      - 1,000 ps (1.0 GHz) from the chip PLL
      - signoff timing
    * - cfg_clk
-     - 2,000 ps, xclk divided by two inside the block, rising with every
-       second xclk edge
+     - 2,000 ps, every second xclk pulse passed by a clock gate inside the
+       block, high for 500 ps
      - signoff timing
    * - pt_clk
      - 1,111 ps (900 MHz), asynchronous to xclk and cfg_clk
@@ -117,7 +117,7 @@ between stages by scheduled clock arrival (see Skew schedule).
 
    * - edge
      - register
-     - flops at m = 15
+     - flops at m = 12
      - logic ahead of it
    * - E1
      - ``in_q``, one per port bit
@@ -138,12 +138,12 @@ between stages by scheduled clock arrival (see Skew schedule).
        the ingress switch
    * - E5
      - ``ing_q``, 4 x m x 16
-     - 960
+     - 768
      - 4:1 port delay select by P, then the 8:1 ingress mux, local (the short
        stage)
    * - E6
      - ``mid_q``, m x 4 x 16
-     - 960
+     - 768
      - ingress to middle wires across the width, then the 4:1 middle mux
        (wire-bound)
    * - E7
@@ -171,50 +171,59 @@ The network has r = 4 ingress switches of n = 8 ports, m = ``MIDDLE_SWITCHES``
 middle switches and 4 egress switches of 8 ports. Ingress switch i serves
 ports 8i to 8i + 7, which are deskew groups 2i and 2i + 1.
 
-With m = 15 = 2n - 1 the network is strictly nonblocking for one-to-one paths.
-A new path from an input of ingress switch A to an output of egress switch B
-finds at most n - 1 = 7 middle switches in use by the other inputs of A and at
-most 7 more in use by the other outputs of B. At least one of the 15 middle
-switches is free on both links, so the compile software can add any path
-without moving the paths already routed. Copies of one word to several outputs
-of the same egress switch take no extra link, because each egress port selects
-its middle switch independently.
+The network was planned with m = 15 = 2n - 1, at which it is strictly
+nonblocking for one-to-one paths. A new path from an input of ingress switch A
+to an output of egress switch B finds at most n - 1 = 7 middle switches in use
+by the other inputs of A and at most 7 more in use by the other outputs of B.
+At least one of the 15 middle switches is free on both links, so the compile
+software can add any path without moving the paths already routed. Copies of
+one word to several outputs of the same egress switch take no extra link,
+because each egress port selects its middle switch independently.
 
-``MIDDLE_SWITCHES`` is accepted from 8 to 16. At 16 the network is strictly
-nonblocking with one spare switch. From 8 to 14 it is rearrangeably
-nonblocking (m at least n), so every permutation can still be routed, but
-adding a path may need others moved, and the compile software then
+``MIDDLE_SWITCHES`` is accepted from 8 to 16. From 15 up the network is
+strictly nonblocking, with one spare switch at 16. From 8 to 14 it is
+rearrangeably nonblocking (m at least n), so every permutation can still be
+routed, but adding a path may need others moved, and the compile software then
 rearranges paths. Each context is compiled whole and swapped hitlessly, so a
 rearrangement costs nothing at run time. Throughput is one word per port per
 cycle over the whole range.
 
-.. list-table:: Sizes that follow m (E = ceil(log2 m))
+The block is built with m = 12, which gives the placed cell count nearest the
+estimate (see Sizes and margins). The built network is therefore rearrangeably
+but not strictly nonblocking.
+
+.. list-table:: Sizes that follow m
    :header-rows: 1
 
    * - item
      - formula
      - m = 8
-     - m = 15
+     - m = 12 (built)
      - m = 16
+   * - E
+     - ceil(log2 m)
+     - 3
+     - 4
+     - 4
    * - ``ing_q`` and ``mid_q`` flops, each
      - 64m
      - 512
-     - 960
+     - 768
      - 1,024
    * - active configuration bits
      - 20m + 32E + 40
      - 296
-     - 468
+     - 408
      - 488
    * - aligned select flops
      - 8m + 64E + 96
      - 352
-     - 472
+     - 448
      - 480
    * - configuration flops (shadow, active, aligned)
      - 48m + 128E + 176
      - 944
-     - 1,408
+     - 1,264
      - 1,456
 
 Configuration
@@ -230,7 +239,7 @@ shadow through clock gates enabled by the swap.
 The configuration has to stay with its word from the ingress stage to the
 output. The middle selects therefore pass through one more register stage
 before they reach their muxes, the egress selects through two and the output
-enables through three. At m = 15 these aligned copies take 472 flops.
+enables through three. At m = 12 these aligned copies take 448 flops.
 
 The field layout of a context is given in the Interface document (section
 Context format). The fields are packed in the order of the data flow, so that
@@ -323,9 +332,9 @@ Clocks
      - port ``xclk``
      - 1,000 ps
      - 350 ps
-     - about 7,400 flops and the 20 macro clock pins
+     - about 6,900 flops and the 20 macro clock pins
    * - ``cfg_clk``
-     - divide-by-two flop and test clock mux
+     - clock gate on xclk, enabled by a divide-by-two flop
      - 2,000 ps
      - 420 ps
      - about 600 flops (context buffer and AXI4-Lite interface)
@@ -335,21 +344,33 @@ Clocks
      - none set
      - 640 pass-through flops
 
-cfg_clk comes from a divide-by-two flop through a test clock mux, which selects
-xclk when ``test_mode`` is high. The divider is placed at the xclk entry and
-clocked from the root of the xclk tree, outside its balancing. Only the clock
-mux reads the divider. The internal signal ``cfg_phase`` and the
-``cfg_clk_phase`` port come from leaf flops that toggle in step with the
-divider and are released by the same reset, because a path from the
-root-clocked divider into the leaves would need about 350 ps of hold delay.
+cfg_clk is xclk through an integrated clock gate of the kit
+(``u_clock_gen.u_divider_gate``), whose enable is a divide-by-two flop. The
+gate passes every second xclk pulse, so cfg_clk is high for the 500 ps high
+time of xclk in a 2,000 ps period (duty 25%). The gate and the divider flop
+are placed at the xclk entry and clocked from the root of the xclk tree,
+outside its balancing. ``test_mode`` drives the gate's test enable, so in test
+mode the gate is open and cfg_clk is xclk, with no separate clock mux.
+
+A gate is used because a divider flop driving the clock made cfg_clk rise
+after the xclk registers had updated in zero-delay simulation, at RTL and at
+gate level, and transfers from xclk to cfg_clk were lost. Through the gate
+both clocks rise in the same instant.
+
+The internal signal ``cfg_phase`` and the ``cfg_clk_phase`` port come from
+two leaf flops that register the divider flop's output and are released by
+the same reset. Because the divider is clocked at the root, these two paths
+need hold delay of nearly the xclk insertion (about 300 ps at SS, estimate),
+which hold repair adds.
 
 cfg_clk and xclk are related, so the paths between them are timed as ordinary
-synchronous paths with no exception. Their leaves are planned 70 ps apart
-(cfg_clk later), and this difference is part of each budget across them.
+synchronous paths with no exception. Every register uses the rising edge, so
+the short high time of cfg_clk shortens no path. Their leaves are planned 70 ps
+apart (cfg_clk later), and this difference is part of each budget across them.
 pt_clk is asynchronous to both and shares no functional path with them.
 
 In shift mode the xclk and pt_clk ports carry the scan clock at 10,000 ps, and
-cfg_clk is xclk through the test clock mux.
+cfg_clk is xclk through the open divider gate.
 
 Resets
 ------
@@ -426,7 +447,7 @@ tree, and the pass-through flops have separate chains.
      - flops a chain (estimate)
    * - xclk
      - 13
-     - about 570
+     - about 530
    * - cfg_clk
      - 1
      - about 600
@@ -438,7 +459,9 @@ Within a chain the flops are ordered by schedule group, latest offset first, so
 that no shift path launches early into a later capture. The divider, clocked at
 the root, is therefore the last flop of its chain. The reset synchronizer
 flops are left out of the chains, and no chain ends on a synchronizer's first
-stage. Every clock gate takes ``scan_en`` on its test enable. ``scan_in``,
+stage. Every clock gate except the divider gate takes ``scan_en`` on its test
+enable. The divider gate takes ``test_mode``, which holds it open, so that the
+cfg_clk flops shift and capture on every scan clock pulse. ``scan_in``,
 ``scan_out``, ``scan_en`` and ``test_mode`` stand in the RTL, with
 ``scan_out`` tied low until the chains are stitched by location after global
 placement. Hold repair covers the shift paths, and their buffers count in the
@@ -465,7 +488,7 @@ and the achieved offsets are recorded in runs/.
    * - xclk root to the divider
      - 1
      - outside balancing
-     - cfg_clk insertion of 420 ps
+     - cfg_clk insertion of 420 ps, through the divider gate beside it
    * - deskew memory clocks (wclk, rclk)
      - 16
      - -60 ps
@@ -513,7 +536,7 @@ again from the cell area of the first synthesis, which is recorded in runs/.
        with a pin channel east of each column. Memory row i holds groups 2i
        and 2i + 1 and serves ingress switch i. Rows 0 and 1 lie south and rows
        2 and 3 north of a 17 um gap that holds the xclk entry, the divider
-       and the marker's pin register.
+       and its gate, and the marker's pin register.
    * - x 33 to 60 um
      - ``in_q``, write pointers, delay lines and ingress switch i beside
        memory row i
@@ -569,7 +592,7 @@ the analysed drop is recorded in runs/.
 Sizes and margins
 -----------------
 
-.. list-table:: Flops by unit at m = 15
+.. list-table:: Flops by unit at m = 12
    :header-rows: 1
    :widths: 40 15 45
 
@@ -583,11 +606,11 @@ Sizes and margins
      - 2,048
      - 4 flops x 16 bits x 32 ports
    * - switches
-     - 2,432
-     - ``ing_q`` 960, ``mid_q`` 960, ``egr_q`` 512
+     - 2,048
+     - ``ing_q`` 768, ``mid_q`` 768, ``egr_q`` 512
    * - configuration
-     - 1,408
-     - shadow 468, active 468, aligned 472
+     - 1,264
+     - shadow 408, active 408, aligned 448
    * - context buffer
      - 512
      - 16 words of 32 bits
@@ -602,7 +625,7 @@ Sizes and margins
      - registers, AXI4-Lite interface, sequencer, pointers, marker copies
        (estimate)
    * - total
-     - about 8,600
+     - about 8,100
      -
 
 The deskew memories are 64 x 64 because a group is four ports of 16 bits and
@@ -611,8 +634,8 @@ freely, and the read address wptr - 1 - G meets the write address only at
 G = 63, so the 64 entries cover 60 cycles with two spare. The register
 interface refuses G above 60. The context memories hold 256 contexts of
 4 x 128 = 512 bits, of which 16 are parity and 496 payload. A context takes
-468 payload bits at m = 15 and 488 at m = 16, so the payload fits across the
-whole range of m.
+408 payload bits at m = 12 and at most 488 (at m = 16), so the payload fits
+across the whole range of m.
 
 .. list-table:: Deskew memory read stage E4 at SS
    :header-rows: 1
@@ -641,12 +664,13 @@ about 860 ps from the successor flops through the address mux to the memory
 pins, after the 60 ps early memory clock and the 50 ps setup. These figures
 rest on the macros' typical-only model and are estimates.
 
-The divider's clock pin, its clock-to-output and the test clock mux take about
-170 ps at SS (estimate), which leaves about 250 ps for a cfg_clk tree of about
-600 sinks to reach its 420 ps insertion target. cfg_clk leaves then lie 70 ps
-after xclk leaves. A path from cfg_clk to xclk has 1,000 - 70 - 30 = 900 ps,
-and a path from xclk to cfg_clk must take at least 70 + 8 = 78 ps at SS,
-clock-to-output included, to meet hold. The difference shrinks at FF. These
+The divider gate's clock-to-output takes about 40 ps at SS with a root buffer
+as its load (estimate from the kit's library), which leaves about 380 ps for
+the cfg_clk tree of about 600 sinks. The tree is built to its 420 ps insertion
+target, so that cfg_clk leaves lie 70 ps after xclk leaves. A path from
+cfg_clk to xclk has 1,000 - 70 - 30 = 900 ps, and a path from xclk to cfg_clk
+must take at least 70 + 8 = 78 ps at SS, clock-to-output included, to meet
+hold. The difference shrinks at FF. These
 paths carry the register reads into the cfg_clk side, the commands into the
 xclk side, and the context buffer to and from the memories. The memory read
 data need no hold delay into the buffer, because the memories launch 130 ps
@@ -661,13 +685,13 @@ the typical-only model. The power of the workload run is recorded in runs/.
 The hold-buffer target is under 8% of standard-cell area in both modes
 together, about 500 um2 of the estimated 6,200 um2 of cells. The -60 ps memory
 clocks cover the memories' input hold without buffers. The expected consumers
-are the xclk to cfg_clk paths, the shift paths within each chain, and any
-scheduled offset that is added later. HB delay cells are allowed for hold
-repair. The Vt mix keeps SLVT to at most 32% of cells. Flops and clock buffers
-are LVT, and SLVT is used only where repair needs it. Both figures are
-recorded in runs/.
+are the xclk to cfg_clk paths, the two paths from the divider to the phase
+flops, the shift paths within each chain, and any scheduled offset that is
+added later. HB delay cells are allowed for hold repair. The Vt mix keeps SLVT
+to at most 32% of cells. Flops and clock buffers are LVT, and SLVT is used
+only where repair needs it. Both figures are recorded in runs/.
 
-The cell count is about 48,000 placed cells (estimate). It is counted at the
-first synthesis and at the first placement, and ``MIDDLE_SWITCHES`` is then
-set within 8 to 16 so that the placed count comes nearest that figure. The
-counts and the choice are recorded in runs/.
+The cell count is about 48,000 placed cells (estimate). ``MIDDLE_SWITCHES`` is
+set within 8 to 16 so that the placed count comes nearest that figure.
+Placements at m = 10, 12, 13 and 15 are compared in runs/ (record Middle
+switch count), and m = 12 comes nearest, so the block is built with 12.

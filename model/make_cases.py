@@ -9,7 +9,7 @@ from program import Scenario, context_lines, program_lines, simulate, state_at, 
 from xbar_model import (CTRL, GROUP_OFFSET, INFO, MARKER_DELAY, MISSED_COUNT, PARITY_STATUS, PORT_DELAY_HI,
                         PORT_DELAY_LO, START_CONTEXT, STATUS, CTX_BUFFER, CTX_COMMIT, CTX_READ, INGRESS_STAGE, word)
 
-MIDDLE_SWITCHES = 15
+MIDDLE_SWITCHES = 12
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
@@ -97,7 +97,7 @@ def check_links(scenario, contexts):
 
 
 def workload():
-    s = Scenario("workload")
+    s = Scenario("workload", MIDDLE_SWITCHES)
     rng = random.Random(11)
     indices = [5, 200, 33, 129, 255, 64]
     contexts, previous = {}, None
@@ -121,7 +121,7 @@ def workload():
 
 
 def deskew():
-    s = Scenario("deskew")
+    s = Scenario("deskew", MIDDLE_SWITCHES)
     rng = random.Random(23)
     a, b, c = 0x12, 0x34, 0x56
     first_context = routed(rng, b, disabled=(3, 17))
@@ -160,7 +160,7 @@ def deskew():
 
 
 def switch_point():
-    s = Scenario("switch_point")
+    s = Scenario("switch_point", MIDDLE_SWITCHES)
     rng = random.Random(37)
     indices = [0x03, 0x80, 0xFE, 0x41]
     contexts, previous = {}, None
@@ -213,7 +213,7 @@ def switch_point():
 
 
 def registers():
-    s = Scenario("registers")
+    s = Scenario("registers", MIDDLE_SWITCHES)
     rng = random.Random(41)
     everything = [CTRL, STATUS, START_CONTEXT, MARKER_DELAY, CTX_COMMIT, CTX_READ, PARITY_STATUS, MISSED_COUNT, INFO]
     everything += [GROUP_OFFSET + 4 * g for g in range(8)] + [PORT_DELAY_LO, PORT_DELAY_HI]
@@ -322,7 +322,7 @@ def registers():
 
 
 def context_access():
-    s = Scenario("context_access")
+    s = Scenario("context_access", MIDDLE_SWITCHES)
     rng = random.Random(53)
     a, b, c = 0x21, 0x9C, 0x40
     first_a = routed(rng, b)
@@ -415,7 +415,7 @@ def context_access():
 
 
 def status_clear():
-    s = Scenario("status_clear")
+    s = Scenario("status_clear", MIDDLE_SWITCHES)
     rng = random.Random(67)
     good, bad = 0x11, 0xE7
     good_context = routed(rng, bad)
@@ -458,7 +458,7 @@ def status_clear():
 
 
 def parity_repair():
-    s = Scenario("parity_repair")
+    s = Scenario("parity_repair", MIDDLE_SWITCHES)
     rng = random.Random(71)
     three, seven, spare = 0x03, 0x07, 0xC4
     context_three = routed(rng, seven)
@@ -539,7 +539,7 @@ def parity_repair():
 
 
 def xrst():
-    s = Scenario("xrst")
+    s = Scenario("xrst", MIDDLE_SWITCHES)
     rng = random.Random(79)
     indices = [0x31, 0x62, 0x93]
     contexts, previous = {}, None
@@ -689,7 +689,7 @@ def xrst():
 
 
 def axi_reset():
-    s = Scenario("axi_reset")
+    s = Scenario("axi_reset", MIDDLE_SWITCHES)
     rng = random.Random(83)
     a, b, spare = 0x0A, 0xB0, 0x5C
     context_a = routed(rng, b)

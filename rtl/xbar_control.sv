@@ -1,5 +1,5 @@
 module xbar_control #(
-  parameter int MIDDLE_SWITCHES = 15
+  parameter int MIDDLE_SWITCHES = 12
 ) (
   input  logic         xclk,
   input  logic         cfg_clk,

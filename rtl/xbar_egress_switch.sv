@@ -1,5 +1,5 @@
 module xbar_egress_switch #(
-  parameter int MIDDLE_SWITCHES = 15,
+  parameter int MIDDLE_SWITCHES = 12,
   parameter int SELECT_WIDTH    = $clog2(MIDDLE_SWITCHES)
 ) (
   input  logic                             clk,

@@ -1,5 +1,5 @@
 module xbar_ingress_switch #(
-  parameter int MIDDLE_SWITCHES = 15
+  parameter int MIDDLE_SWITCHES = 12
 ) (
   input  logic                             clk,
   input  logic                             reset,

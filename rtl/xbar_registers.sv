@@ -1,5 +1,5 @@
 module xbar_registers #(
-  parameter int MIDDLE_SWITCHES = 15
+  parameter int MIDDLE_SWITCHES = 12
 ) (
   input  logic        xclk,
   input  logic        x_reset,
