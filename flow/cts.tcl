@@ -1,0 +1,47 @@
+source flow/setup.tcl
+source flow/clock_taps.tcl
+read_stage scan_stitch
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir build/flow/reports
+set report build/flow/reports/cts
+set block [ord::get_db_block]
+
+# clock entry
+# The pin placer put xclk at a corner of the west edge. The plan has the entry at mid height,
+# between the middle rows of deskew memories, where the tree can start at the centre.
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+    set box [$inst getBBox]
+    if {[$box xMin] == [[$block getCoreArea] xMin]} { lappend rows [list [$box yMin] [$box yMax]] }
+}
+set rows [lsort -integer -index 0 $rows]
+set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2.0}]
+set nearest ""
+for {set index 1} {$index < [llength $rows]} {incr index} {
+    set gap [expr {([lindex $rows [expr {$index - 1}] 1] + [lindex $rows $index 0]) / 2.0}]
+    if {$nearest eq "" || abs($gap - $middle) < abs($nearest - $middle)} { set nearest $gap }
+}
+set entry [expr {$nearest / [$block getDbUnitsPerMicron]}]
+place_pin -pin_name xclk -layer M4 -location [list 0.042 $entry] -pin_size {0.084 0.024}
+
+# trees
+# Clock wires are estimated on M5, where the trees run, and not at the platform's average.
+# The buffers are SLVT, because an LVT tree put the latest flops 15 to 30 ps past the
+# insertion target; they are about 1% of the cells.
+set_wire_rc -clock -layer M5
+detach_late_sinks xclk
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL \
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set stream [open $report.taps.txt w]
+puts $stream [join [attach_late_sinks xclk] "\n"]
+close $stream
+detailed_placement
+estimate_parasitics -placement
+report_cts -out_file $report.cts.txt
+
+# the repair with both corners loaded follows in flow/cts_repair.tcl
+write_stage cts_tree
