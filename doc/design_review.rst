@@ -6,7 +6,8 @@ through it: ordinary operation, limits, errors and mode changes, and the area,
 pin, timing, clock and power budgets. Each row below is a fault that such a
 case showed, with its severity, the change made to the plan, and the testbench
 run or flow run that covers it. Rows R13 to R16 came from a second reading of
-the changed plan. Testbench runs are named by their plusargs.
+the changed plan. Rows R17 and R18 are changes made after the RTL existed,
+checked the same way. Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +184,28 @@ the changed plan. Testbench runs are named by their plusargs.
        asserted and released.
      - ``+test=xrst``, with a write and a commit pending when the reset is
        asserted, and the gate-level runs from random starts.
+   * - R17
+     - cfg_clk taken from a divider flop through a test clock mux rises, in
+       a zero-delay simulation, after the xclk registers have taken their new
+       values. Every cfg_clk register then samples the xclk side one cycle
+       late, and the one-cycle done pulse of a register write is never seen:
+       in the first bench run every AXI write hung.
+     - high
+     - The divider flop drives the enable of a clock gate on xclk, which
+       passes every second xclk pulse, so both clocks rise together in
+       simulation as in the tree. test_mode opens the gate, which replaces
+       the test clock mux. The gate, not the flop, is the root-clocked
+       element outside balancing (R1).
+     - Every testbench run, the gate-level runs of sign-off, and the clock
+       tree run's insertion report for cfg_clk.
+   * - R18
+     - With 15 middle switches the first placement held 54,213 cells against
+       the estimate of about 48,000.
+     - low
+     - ``MIDDLE_SWITCHES`` is 12, the value whose placed count (47,235) is
+       nearest the estimate. The network is then rearrangeably, not strictly,
+       nonblocking, and the compile software may move paths when it adds
+       one. Contexts are swapped whole, so that costs nothing at run time.
+     - Placements at 10, 12, 13 and 15 (run record "Middle switch count"),
+       the path compiler's self-test below 15, and ``+test=workload`` with
+       every ingress and middle output carrying checked words at 12.

@@ -347,9 +347,9 @@ Clocks
 cfg_clk is xclk through an integrated clock gate of the kit
 (``u_clock_gen.u_divider_gate``), whose enable is a divide-by-two flop. The
 gate passes every second xclk pulse, so cfg_clk is high for the 500 ps high
-time of xclk in a 2,000 ps period (duty 25%). The gate and the divider flop
-are placed at the xclk entry and clocked from the root of the xclk tree,
-outside its balancing. ``test_mode`` drives the gate's test enable, so in test
+time of xclk in a 2,000 ps period (duty 25%). The gate is placed at the xclk
+entry and clocked from the xclk port net, outside the balancing of the tree.
+The divider flop that drives its enable is an ordinary balanced leaf. ``test_mode`` drives the gate's test enable, so in test
 mode the gate is open and cfg_clk is xclk, with no separate clock mux.
 
 A gate is used because a divider flop driving the clock made cfg_clk rise
@@ -359,9 +359,7 @@ both clocks rise in the same instant.
 
 The internal signal ``cfg_phase`` and the ``cfg_clk_phase`` port come from
 two leaf flops that register the divider flop's output and are released by
-the same reset. Because the divider is clocked at the root, these two paths
-need hold delay of nearly the xclk insertion (about 300 ps at SS, estimate),
-which hold repair adds.
+the same reset.
 
 cfg_clk and xclk are related, so the paths between them are timed as ordinary
 synchronous paths with no exception. Every register uses the rising edge, so
@@ -456,8 +454,7 @@ tree, and the pass-through flops have separate chains.
      - 320
 
 Within a chain the flops are ordered by schedule group, latest offset first, so
-that no shift path launches early into a later capture. The divider, clocked at
-the root, is therefore the last flop of its chain. The reset synchronizer
+that no shift path launches early into a later capture. The reset synchronizer
 flops are left out of the chains, and no chain ends on a synchronizer's first
 stage. Every clock gate except the divider gate takes ``scan_en`` on its test
 enable. The divider gate takes ``test_mode``, which holds it open, so that the
@@ -471,11 +468,12 @@ Skew schedule
 -------------
 
 An offset is the planned arrival of a group's clock relative to the mean
-arrival of the unscheduled xclk flops (350 ps at SS). In the first plan every
-offset is 0 except the macro clocks. A row is kept only where a path needs it,
-and once the first placement exists the table is replaced by offsets derived
-from the placed paths. The routed tree is measured against the final table,
-and the achieved offsets are recorded in runs/.
+arrival of the unscheduled xclk flops (at most 350 ps at SS). A row is kept
+only where a placed path needs it. The placement of the built design meets
+setup at SS on every clock with ideal clocks (xclk +182.7 ps, run record
+"Middle switch count"), so no flop group needs an offset, and only the macro
+rows remain. The routed tree is measured against this table, and the achieved
+offsets are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -485,10 +483,6 @@ and the achieved offsets are recorded in runs/.
      - sinks
      - offset
      - path that needs it
-   * - xclk root to the divider
-     - 1
-     - outside balancing
-     - cfg_clk insertion of 420 ps, through the divider gate beside it
    * - deskew memory clocks (wclk, rclk)
      - 16
      - -60 ps
@@ -502,6 +496,11 @@ and the achieved offsets are recorded in runs/.
      - rest
      - 0
      - none. Skew within 80 ps and insertion at most 350 ps.
+
+The divider gate is not a row of the table. It is tapped on the xclk port
+net, outside balancing, so that the cfg_clk tree has room to reach its leaves
+within 420 ps. The divider flop that drives its enable is an ordinary
+balanced leaf.
 
 The 60 ps cover the memories' 50 ps input hold and the 8 ps hold uncertainty
 with 2 ps to spare, so the launching flop's clock-to-output and wire only
@@ -685,11 +684,11 @@ the typical-only model. The power of the workload run is recorded in runs/.
 The hold-buffer target is under 8% of standard-cell area in both modes
 together, about 500 um2 of the estimated 6,200 um2 of cells. The -60 ps memory
 clocks cover the memories' input hold without buffers. The expected consumers
-are the xclk to cfg_clk paths, the two paths from the divider to the phase
-flops, the shift paths within each chain, and any scheduled offset that is
+are the xclk to cfg_clk paths, the shift paths within each chain, and any scheduled offset that is
 added later. HB delay cells are allowed for hold repair. The Vt mix keeps SLVT
-to at most 32% of cells. Flops and clock buffers are LVT, and SLVT is used
-only where repair needs it. Both figures are recorded in runs/.
+to at most 32% of cells. Flops are LVT. The clock buffers are SLVT, because
+an LVT tree put the latest unscheduled flop over 350 ps in trials, and other
+cells are SLVT only where repair needs it. Both figures are recorded in runs/.
 
 The cell count is about 48,000 placed cells (estimate). ``MIDDLE_SWITCHES`` is
 set within 8 to 16 so that the placed count comes nearest that figure.
