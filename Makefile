@@ -64,6 +64,32 @@ build/flow/reports/place.png: flow/place_images.tcl scripts/place_maps.py script
 
 place: build/flow/reports/place.summary.txt build/flow/reports/place.png
 
+# scan chains stitched by location
+build/flow/scan_stitch.odb: flow/scan_stitch.tcl scripts/scan_stitch.tcl flow/setup.tcl constraints/func.sdc build/flow/place.odb FORCE
+	@scripts/stage.sh scan_stitch $@ "$(OPENROAD) flow/scan_stitch.tcl" $(filter-out FORCE,$^)
+
+build/flow/scan_chains.json: build/flow/scan_stitch.odb
+	@test -f $@
+
+# clock trees, late sinks and repair with the trees built
+# The tree is built in a session with the slow corner alone, and the repair follows in one
+# with both corners.
+build/flow/cts.odb: flow/cts.tcl flow/clock_taps.tcl flow/cts_repair.tcl flow/cts_corners.tcl flow/setup.tcl \
+		constraints/func.sdc build/flow/scan_stitch.odb FORCE
+	@scripts/stage.sh cts $@ "$(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/cts_repair.tcl" $(filter-out FORCE,$^)
+
+# timing of both modes at SS and FF, one session each
+CTS_REPORTS := func.slow func.fast shift.slow shift.fast
+build/flow/reports/cts.summary.txt: flow/cts_report.tcl flow/cts_corners.tcl flow/setup.tcl $(SDC) build/flow/cts.odb FORCE
+	@scripts/stage.sh cts_report $@ "$(foreach report,$(CTS_REPORTS),REPORT_MODE=$(basename $(report)) \
+		REPORT_CORNER=$(subst .,,$(suffix $(report))) $(OPENROAD) flow/cts_report.tcl && ) \
+		cat $(CTS_REPORTS:%=build/flow/reports/cts.%.summary.txt) > $@" $(filter-out FORCE,$^)
+
+.PHONY: scan_stitch cts
+scan_stitch: build/flow/scan_chains.json
+
+cts: build/flow/reports/cts.summary.txt
+
 # checks
 check-floorplan: build/flow/place.odb
 	openroad -python -no_init -exit scripts/check_floorplan.py flow/floorplan.json build/flow/place.odb
@@ -87,8 +113,67 @@ ci:
 	signoff run signoff/xbar.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
 
-signoff: place
-	signoff run signoff/xbar.toml
+# routing: global route judged on its own, then detailed route
+.PHONY: global_route route eco finish gds views handoff
+STAGE_TCL := flow/route_setup.tcl flow/cts_corners.tcl flow/setup.tcl constraints/func.sdc
+
+build/flow/global_route.odb: flow/global_route.tcl $(STAGE_TCL) build/flow/cts.odb FORCE
+	@scripts/stage.sh global_route $@ "$(OPENROAD) flow/global_route.tcl" $(filter-out FORCE,$^)
+
+build/flow/route.odb: flow/route.tcl $(STAGE_TCL) build/flow/global_route.odb FORCE
+	@scripts/stage.sh route $@ "$(OPENROAD) flow/route.tcl" $(filter-out FORCE,$^)
+
+global_route: build/flow/global_route.odb
+
+route: build/flow/route.odb
+
+# last setup and hold repair on the routed database, in two rounds at most; a round that finds
+# timing met passes the database through
+build/flow/eco.odb: flow/eco.tcl $(STAGE_TCL) build/flow/route.odb FORCE
+	@scripts/stage.sh eco $@ "ECO_ROUND=1 $(OPENROAD) flow/eco.tcl && ECO_ROUND=2 $(OPENROAD) flow/eco.tcl" \
+		$(filter-out FORCE,$^) build/flow/route.spef
+
+eco: build/flow/eco.odb
+
+# fill, final database, DEF, netlist and parasitics
+build/flow/final.odb: flow/finish.tcl $(STAGE_TCL) build/flow/eco.odb FORCE
+	@scripts/stage.sh finish $@ "$(OPENROAD) flow/finish.tcl" $(filter-out FORCE,$^)
+
+finish: build/flow/final.odb
+
+# GDS, with the kit's cell layouts merged in; the SRAM stand-ins have no layout
+KIT_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds \
+	asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+build/flow/final.gds: scripts/write_gds.py build/flow/final.odb FORCE
+	@scripts/stage.sh gds $@ "$(PYTHON_EXE) scripts/write_gds.py build/flow/final.def $@ --top xbar \
+		--tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(KIT_LEFS) --gds $(KIT_GDS) \
+		--allow-empty 'fake.*'" $(filter-out FORCE,$^) build/flow/final.def
+
+gds: build/flow/final.gds
+
+# layout picture of the routed block
+build/flow/reports/final.png: scripts/layout_image.py build/flow/final.odb FORCE
+	@scripts/stage.sh final_image $@ "$(PYTHON_EXE) scripts/layout_image.py build/flow/final.def $@ $(KIT_LEFS)" \
+		$(filter-out FORCE,$^) build/flow/final.def
+
+# hand-off views: abstract, Liberty and parasitics per corner, netlist and constraints
+VIEW_CORNERS := SS TT FF
+build/flow/views/xbar_FF.lib: flow/views.tcl $(STAGE_TCL) constraints/shift.sdc build/flow/final.odb FORCE
+	@scripts/stage.sh views $@ "$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(OPENROAD) flow/views.tcl &&) true" \
+		$(filter-out FORCE,$^) build/flow/final.spef build/flow/final.v
+
+views: build/flow/views/xbar_FF.lib
+
+handoff: views gds
+
+# sign-off, then the project's own checks on the final database
+signoff: handoff
+	status=0; \
+	signoff run signoff/xbar.toml -j $(THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k CHECKS_DB=build/flow/final.odb CHECKS_SPEF=build/flow/final.spef \
+		SCAN_DB=build/flow/final.odb FOUR_STATE_NETLIST=build/flow/final.v \
+		check-cells check-clocks check-four-state check-scan || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/orfs build/flow

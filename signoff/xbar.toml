@@ -1,5 +1,7 @@
 include = "signoff/xbar.limits.toml"
 design = "design.json"
+# 54,000 cells and twelve macros: every tool gets three times its usual time
+patience = 3
 
 [vars]
 stage = "final"
@@ -37,15 +39,28 @@ from = ["xrst_n", "axi_aresetn"]
 reason = "outside resets, asserted at once and released through the reset synchronizers of each domain"
 
 # bump sites
-# VDD bumps stand at x, y = 25 + 50i um and VSS bumps at 50 + 50i um, one feed point each on the
-# M9 strap of its rail (VDD straps at 5 mod 10 um, VSS straps at 0 mod 10 um).
+# One feed point for each bump, on the M9 strap of its rail under it. Each rail's bumps stand
+# 50 um apart in x and y, the VSS columns 25 um east of the VDD columns, and the first VDD
+# column on the strap nearest the west edge, where the deskew memories draw most current.
+# The grid puts the strap centres at 9.2 um (VDD) and 4.2 um (VSS) modulo 10 um.
 [power]
 sources.VDD = [
-  ["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0],
-  ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0],
-  ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 125.0, 125.0], ["M9", 175.0, 125.0],
+  ["M9", 9.2, 25.0], ["M9", 59.2, 25.0], ["M9", 109.2, 25.0], ["M9", 159.2, 25.0], ["M9", 209.2, 25.0],
+  ["M9", 9.2, 75.0], ["M9", 59.2, 75.0], ["M9", 109.2, 75.0], ["M9", 159.2, 75.0], ["M9", 209.2, 75.0],
+  ["M9", 9.2, 125.0], ["M9", 59.2, 125.0], ["M9", 109.2, 125.0], ["M9", 159.2, 125.0], ["M9", 209.2, 125.0],
 ]
 sources.VSS = [
-  ["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M9", 200.0, 50.0],
-  ["M9", 50.0, 100.0], ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0],
+  ["M9", 34.2, 25.0], ["M9", 84.2, 25.0], ["M9", 134.2, 25.0], ["M9", 184.2, 25.0], ["M9", 34.2, 75.0],
+  ["M9", 84.2, 75.0], ["M9", 134.2, 75.0], ["M9", 184.2, 75.0], ["M9", 34.2, 125.0], ["M9", 84.2, 125.0],
+  ["M9", 134.2, 125.0], ["M9", 184.2, 125.0],
 ]
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of every response is low"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is 32 bits wide and address bits 1:0 are ignored, as the interface specification states"

@@ -1,0 +1,135 @@
+# A round reads the routed database, or the one of the round before, and writes the ECO database.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set from [expr {$round == 1 ? "route" : "eco"}]
+source flow/route_setup.tcl
+read_routed_stage $from
+read_routed_parasitics $from
+free_scan_enable
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir build/flow/reports
+set report build/flow/reports/eco$round
+set block [ord::get_db_block]
+
+# pins over their slew or capacitance limit that a cell drives; a pin driven straight from a
+# port has no cell to repair here
+proc electrical_misses {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]] -filter "direction == output"]
+        if {[llength $driver] == 1} { dict set drivers [get_full_name [get_cells -of_objects $driver]] $pin }
+    }
+    return $drivers
+}
+
+# slew misses
+# The driver of each pin over its limit takes the next faster threshold voltage of the same cell,
+# which keeps its footprint and pins, so the wiring stays as it is.
+set swapped 0
+dict for {name pin} [electrical_misses] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem vt]} continue
+    set faster [[ord::get_db] findMaster $stem[dict get {R L L SL} $vt]]
+    if {$faster eq "NULL"} continue
+    $inst swapMaster $faster
+    incr swapped
+}
+puts "eco: $swapped drivers of slew misses take a faster threshold voltage"
+
+# timing with the routed parasitics
+report_clock_slack $report.before.txt
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set electrical [electrical_misses]
+puts [format "worst setup slack %.1f ps, worst hold slack %.1f ps, electrical misses %d" \
+    [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] [dict size $electrical]]
+
+# A database that meets timing passes through, with only its threshold voltages changed.
+if {$setup_slack >= 0 && $hold_slack >= 0 && ![dict size $electrical]} {
+    write_stage eco
+    if {$from ne "eco"} { file copy -force build/flow/$from.spef build/flow/eco.spef }
+    file copy -force $report.before.txt $report.after.txt
+    exit
+}
+
+# cells and connections before the repair
+proc pin_names {net} {
+    return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]]
+}
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set connections {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { dict set connections [$net getName] [pin_names $net] }
+}
+
+# repair
+# New and rerouted nets are timed without their wires until the next extraction, so hold keeps
+# a wider margin than at global route.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_hold 10
+
+# Only new and resized cells may move: every other cell is locked while they are legalized.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus [lindex [dict get $cells $name] 2]
+    }
+}
+check_placement -verbose
+puts "eco: [llength $changed] new or resized cells"
+
+# The router keeps every wire it finds, so the wires of each net whose pins changed are removed.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $connections $name] && [dict get $connections $name] eq [pin_names $net]} {
+        set moved 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[lindex [dict get $cells [$inst getName]] 1] ne [$inst getLocation]} { set moved 1; break }
+        }
+        if {!$moved} continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $report.overflow.rpt
+detailed_route -output_drc $report.drc.rpt -verbose 1
+if {![design_is_routed]} { error "the ECO route left nets open" }
+
+global_connect
+check_supplies
+write_stage eco
+
+# timing after the ECO
+extract_routed eco
+report_clock_slack $report.after.txt
+
+set violations 0
+if {[file exists $report.drc.rpt]} {
+    set violations [regexp -all -line {^\s*violation type} [read [open $report.drc.rpt]]]
+}
+puts "router violations $violations"
+if {$violations > 0} { error "the ECO route leaves $violations violations, see $report.drc.rpt" }

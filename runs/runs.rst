@@ -1,0 +1,111 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Setup figures are
+for xclk at SS (0.63 V, 100 C) with 5% derates, 10% on the macros and 30 ps
+of uncertainty, in mode func; placement rows use ideal clocks and estimated
+parasitics. Hold is at FF (0.77 V, 0 C). Area is standard-cell area without
+taps. A dash means that the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - m = 10
+     - 19bba24
+     - placement
+     - +124.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - 42,669
+     - 5,840.0
+     - Middle switch count
+   * - m = 12
+     - 19bba24
+     - placement
+     - +182.7
+     - 0
+     - \-
+     - \-
+     - \-
+     - 47,235
+     - 6,364.2
+     - Middle switch count
+   * - m = 13
+     - 19bba24
+     - placement
+     - +154.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - 50,221
+     - 6,672.5
+     - Middle switch count
+   * - m = 15
+     - 19bba24
+     - placement
+     - +133.7
+     - 0
+     - \-
+     - \-
+     - \-
+     - 54,213
+     - 7,165.9
+     - Middle switch count
+   * - m = 12 built
+     - 3f723f7
+     - placement
+     - +182.7
+     - 0
+     - \-
+     - \-
+     - \-
+     - 47,235
+     - 6,364.2
+     -
+   * - clock trees
+     - 6307e0e
+     - clock tree and repair
+     - +164.8
+     - 0
+     - +5.2
+     - \-
+     - \-
+     - 50,677
+     - \-
+     - First pass through clock trees, routing and ECO
+   * - routed
+     - see record
+     - detailed route
+     - +139.9
+     - 0
+     - -5.8
+     - 0
+     - 0
+     - \-
+     - \-
+     - First pass through clock trees, routing and ECO
+   * - final
+     - see record
+     - ECO round 2, fill, GDS
+     - +139.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - \-
+     - \-
+     - First pass through clock trees, routing and ECO
