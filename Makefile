@@ -110,7 +110,7 @@ early: build/flow/place.odb
 ci-flow: place early check-floorplan check-floorplan-bad
 
 ci:
-	signoff run signoff/xbar.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/xbar.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
 
 # routing: global route judged on its own, then detailed route

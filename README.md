@@ -67,8 +67,11 @@ modes at SS, TT and FF.
 
 Open (signoff/pending): static IR drop, clock slew on the context buffer's
 gated clocks, seven signal pins over the slew limit, the xclk and cfg_clk
-insertion delays and the memory clock offsets, and the run record. RTL
-freeze has not been declared.
+insertion delays and the memory clock offsets, and the run record.
+
+RTL freeze is declared at commit 3f723f7, the last change to rtl/. None of
+the open items calls for an RTL change. A later RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Building and testing
 
@@ -76,7 +79,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/xbar.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/xbar.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, `signoff run --early` on the placed
 database and the floorplan check. `make signoff` rebuilds every stage and
 runs the whole sign-off and the project's own checks (checks.mk).
