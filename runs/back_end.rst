@@ -114,6 +114,19 @@ whole run:
   ingress to the middle switches. The ECO's ``repair_design`` is meant for
   these.
 
+The whole sign-off run on the final database then failed IR drop with the
+first corrected feed points (VDD from x = 29.2 um, VSS from x = 54.2 um)::
+
+    fail drop/VSS: 14.774 % (at most 3), 103 mV at g_deskew[6].u_group.u_buffer.u_macro (5.26, 17.712)
+
+The deskew memories on the west edge draw most of the current and lay 20 to
+50 um from the nearest feed point. With the first VDD column moved onto the
+strap at x = 9.2 um and the VSS columns 25 um east of it (a power and ir run
+on the same database), the drop fell to 6.07% on VSS and 5.96% on VDD, still
+twice the 3% limit, at deskew memory 4. Meeting the limit needs a stronger
+grid over the memory columns, which means rebuilding every stage after the
+grid.
+
 One fault was not fixed in this pass: clock slew at TT reached 83 ps on 26
 context-buffer flops against the 60 ps limit. Each context-buffer word sits
 behind one ICGx1 that drives its 32 flops with no tree below it.

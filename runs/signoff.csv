@@ -1,0 +1,2 @@
+name,figure,value
+xbar,power_mw,110.716

@@ -45,7 +45,7 @@ scripts of the commit that adds this table (see runs/back_end.rst).
 | clock slew at TT | at most 60 ps | 83.0 ps on 26 pins (**miss**) | sign-off clocks |
 | hold buffers | under 8% of cell area | 4.40% | own check-cells |
 | SLVT share | at most 32% of cells | 8.11% | own check-cells |
-| static IR drop | 3% per rail | see signoff/pending (**miss**) | sign-off ir |
+| static IR drop | 3% per rail | 6.07% VSS, 5.96% VDD (**miss**) | sign-off power and ir, build/signoff/ir |
 | placed cells | about 48,000 (estimate) | 51,259 final, 47,235 at placement | sign-off placement, runs/sizing.rst |
 | utilization at start | 46% | 45.4% | floorplan check |
 | DRC, LVS, routing | clean | clean (0 router violations) | sign-off drc, lvs, routing |
@@ -55,7 +55,8 @@ scripts of the commit that adds this table (see runs/back_end.rst).
 | mutants | 85% of 30, 70% of 20 | 100%, 95% | sign-off mutants |
 | coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
 
-Power in the workload run is 110.7 mW at TT, of which the macros' figure is
+runs/signoff.csv is written by `signoff run --record`. Power in the workload
+run is 110.7 mW at TT, of which the macros' figure is
 an estimate because the memories have a typical-only model.
 
 ## What is closed and what is open
