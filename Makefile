@@ -189,3 +189,5 @@ clean:
 
 include checks.mk
 include views.mk
+include eco.mk
+include clocklayers.mk

@@ -279,8 +279,13 @@ byte by byte, except where the table says otherwise.
    * - 0x020
      - ``INFO``
      - RO
-     - [7:0] MIDDLE_SWITCHES
-     - m (12 as built)
+     - [7:0] MIDDLE_SWITCHES, [15:8] REVISION
+     - m (12 as built), revision 1 (0 before release 1.3)
+   * - 0x024
+     - ``SWAP_COUNT``
+     - RO, any write clears
+     - [15:0] context swaps, saturating at 65,535 (from release 1.3)
+     - 0
    * - 0x040 + 4g
      - ``GROUP_OFFSET`` g (g = 0 to 7)
      - RW
@@ -315,8 +320,11 @@ only, and only when ``axi_wstrb[0]`` is high. A write to ``CTRL``,
 ``START_CONTEXT``, ``MARKER_DELAY`` or ``GROUP_OFFSET`` with ``axi_wstrb[0]``
 low changes nothing and is answered OKAY. ``PARITY_STATUS`` bit 31 is cleared by
 writing 1 to it with ``axi_wstrb[3]`` high. INDEX is not writable and keeps the
-last failing context after the clear. Any write to ``MISSED_COUNT`` clears it,
-whatever the strobes. Writing RUN = 1 while RUN is already set has no effect.
+last failing context after the clear. Any write to ``MISSED_COUNT`` or
+``SWAP_COUNT`` clears that register, whatever the strobes, and is answered
+OKAY. Writing RUN = 1 while RUN is already set has no effect. ``INFO.REVISION``
+tells software whether ``SWAP_COUNT`` exists: it reads 0 on a block before
+release 1.3, where 0x024 is an unmapped address.
 
 AXI4-Lite transfers
 -------------------
@@ -338,8 +346,8 @@ cycle, and ``axi_bvalid`` rises after cfg edge c + 2 xclk cycles at the
 earliest. A read accepted at cfg edge c samples the register at cfg edge c + 2
 xclk cycles and returns it with ``axi_rvalid``. A status bit that hardware sets
 in the xclk cycle of a clear wins: the clear has no effect on that event
-(``PARITY_STATUS`` keeps ERROR and takes the new index, ``MISSED_COUNT``
-becomes 1).
+(``PARITY_STATUS`` keeps ERROR and takes the new index, ``MISSED_COUNT`` or
+``SWAP_COUNT`` becomes 1).
 
 Context buffer and context memories
 -----------------------------------
@@ -372,7 +380,9 @@ The sequencer moves through a chain of contexts, one per barrier marker.
    index) and leaves the shadow invalid.
 3. A marker (see below) with RUN set and a valid shadow swaps the shadow into
    the active set at one edge, hitlessly, and starts a fetch of the successor
-   named by the new active context at the next edge.
+   named by the new active context at the next edge. From release 1.3 each
+   such swap increments ``SWAP_COUNT``, which counts from the release of
+   ``xrst_n`` or from its last write and stops at 65,535.
 4. A marker with RUN set and no valid shadow swaps nothing. It increments
    ``MISSED_COUNT`` and starts a new fetch of the same context, so that a
    context repaired by software over ``CTX_COMMIT`` is taken at the next

@@ -367,6 +367,13 @@ the short high time of cfg_clk shortens no path. Their leaves are planned 70 ps
 apart (cfg_clk later), and this difference is part of each budget across them.
 pt_clk is asynchronous to both and shares no functional path with them.
 
+The clock nets are routed on M4 to M7 and use M1 to M3 only to reach the cell
+pins, which lie on M1. A via stack from a pin to M4 needs M2 and M3 pieces of
+at most about one cell row (0.27 um) each, so a clock net may have 1 um of wire
+on M1 to M3 for each standard-cell pin that it connects, and a leaf net 1 um
+more for each clock pin of a flop or clock gate, for the short stubs that join
+neighbouring clock pins below M4.
+
 In shift mode the xclk and pt_clk ports carry the scan clock at 10,000 ps, and
 cfg_clk is xclk through the open divider gate.
 

@@ -4,7 +4,8 @@ import sys
 
 from clos import PORTS, ClosNetwork
 from context import Context, Layout, memory_lines, payload_from_words, word_good
-from xbar_model import ZERO, CTRL, DATA, MISSED_COUNT, MISSED_LIMIT, START_CONTEXT, Transfer, XbarModel, decode_word, word
+from xbar_model import (ZERO, CTRL, DATA, INFO, MISSED_COUNT, MISSED_LIMIT, OKAY, SLVERR, START_CONTEXT, SWAP_COUNT,
+                        SWAP_LIMIT, Transfer, XbarModel, decode_word, word)
 
 failures = []
 
@@ -157,8 +158,35 @@ def saturation():
     expect(model.missed_count == MISSED_LIMIT, f"MISSED_COUNT is {model.missed_count} after {MISSED_LIMIT + 10} markers")
 
 
+def swap_count():
+    """Revision 1 adds INFO.REVISION and SWAP_COUNT; a swap in the cycle of a clear wins, and the count stops."""
+    released, revised = XbarModel(12), XbarModel(12, revision=1)
+    expect(released.read_register(INFO)[1] == 12 and revised.read_register(INFO)[1] == 0x10C, "INFO.REVISION")
+    expect(released.read_register(SWAP_COUNT)[0] == SLVERR and revised.read_register(SWAP_COUNT)[0] == OKAY,
+           "SWAP_COUNT is mapped only from revision 1")
+    write = Transfer("write", SWAP_COUNT, 0, strobes=0)
+    expect(released.write_response(write) == SLVERR and revised.write_response(write) == OKAY, "a write to SWAP_COUNT")
+    loop = Context.from_network(ClosNetwork(), 0).words()
+    for offset, wanted in ((-1, 0), (0, 1), (1, 1)):
+        model = XbarModel(revision=1)
+        model.memory[0] = loop
+        writes = {60: Transfer("write", CTRL, 1, accept=60), 200: Transfer("write", SWAP_COUNT, 0, strobes=0, accept=200)}
+        markers = {150, 201 + offset - 3}
+        for edge in range(230):
+            model.clock(edge, False, edge in markers, [writes[edge]] if edge in writes else [])
+        expect(model.swap_count == wanted, f"swap {offset:+d} from the clear leaves {model.swap_count}")
+    model.swap_count = SWAP_LIMIT - 1
+    for edge in range(230, 260):
+        model.clock(edge, False, edge % 3 == 0, [])
+    expect(model.swap_count == SWAP_LIMIT, f"SWAP_COUNT is {model.swap_count} after passing {SWAP_LIMIT}")
+    for edge in range(260, 263):
+        model.clock(edge, True, False, [])
+    expect(model.swap_count == 0, f"xrst_n leaves SWAP_COUNT at {model.swap_count}")
+
+
 def main():
-    for test in (strictly_nonblocking, rearrangeable, fan_out, context_format, words, switch_point, clears, saturation):
+    for test in (strictly_nonblocking, rearrangeable, fan_out, context_format, words, switch_point, clears, saturation,
+                 swap_count):
         before = len(failures)
         test()
         print(f"{test.__name__}: {'ok' if len(failures) == before else 'FAILED'}")

@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
+import argparse
 import random
 import sys
 from pathlib import Path
 
 from clos import PORTS, ClosNetwork
 from context import Context, payload_from_words, select_width
-from program import Scenario, context_lines, program_lines, simulate, state_at, unchecked_fraction
+from program import GENERATED, Scenario, context_lines, program_lines, simulate, state_at, unchecked_fraction
 from xbar_model import (CTRL, GROUP_OFFSET, INFO, MARKER_DELAY, MISSED_COUNT, PARITY_STATUS, PORT_DELAY_HI,
-                        PORT_DELAY_LO, START_CONTEXT, STATUS, CTX_BUFFER, CTX_COMMIT, CTX_READ, INGRESS_STAGE, word)
+                        PORT_DELAY_LO, START_CONTEXT, STATUS, SWAP_COUNT, SWAP_LIMIT, CTX_BUFFER, CTX_COMMIT, CTX_READ,
+                        INGRESS_STAGE, word)
 
 MIDDLE_SWITCHES = 12
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -96,8 +98,8 @@ def check_links(scenario, contexts):
         raise ValueError(f"{scenario.name}: switch outputs not fully exercised: {missing}")
 
 
-def workload():
-    s = Scenario("workload", MIDDLE_SWITCHES)
+def workload(revision=0):
+    s = Scenario("workload", MIDDLE_SWITCHES, revision)
     rng = random.Random(11)
     indices = [5, 200, 33, 129, 255, 64]
     contexts, previous = {}, None
@@ -120,8 +122,8 @@ def workload():
     return s
 
 
-def deskew():
-    s = Scenario("deskew", MIDDLE_SWITCHES)
+def deskew(revision=0):
+    s = Scenario("deskew", MIDDLE_SWITCHES, revision)
     rng = random.Random(23)
     a, b, c = 0x12, 0x34, 0x56
     first_context = routed(rng, b, disabled=(3, 17))
@@ -159,8 +161,8 @@ def deskew():
     return s
 
 
-def switch_point():
-    s = Scenario("switch_point", MIDDLE_SWITCHES)
+def switch_point(revision=0):
+    s = Scenario("switch_point", MIDDLE_SWITCHES, revision)
     rng = random.Random(37)
     indices = [0x03, 0x80, 0xFE, 0x41]
     contexts, previous = {}, None
@@ -212,8 +214,8 @@ def switch_point():
     return s
 
 
-def registers():
-    s = Scenario("registers", MIDDLE_SWITCHES)
+def registers(revision=0):
+    s = Scenario("registers", MIDDLE_SWITCHES, revision)
     rng = random.Random(41)
     everything = [CTRL, STATUS, START_CONTEXT, MARKER_DELAY, CTX_COMMIT, CTX_READ, PARITY_STATUS, MISSED_COUNT, INFO]
     everything += [GROUP_OFFSET + 4 * g for g in range(8)] + [PORT_DELAY_LO, PORT_DELAY_HI]
@@ -321,8 +323,8 @@ def registers():
     return s
 
 
-def context_access():
-    s = Scenario("context_access", MIDDLE_SWITCHES)
+def context_access(revision=0):
+    s = Scenario("context_access", MIDDLE_SWITCHES, revision)
     rng = random.Random(53)
     a, b, c = 0x21, 0x9C, 0x40
     first_a = routed(rng, b)
@@ -414,8 +416,8 @@ def context_access():
     return s
 
 
-def status_clear():
-    s = Scenario("status_clear", MIDDLE_SWITCHES)
+def status_clear(revision=0):
+    s = Scenario("status_clear", MIDDLE_SWITCHES, revision)
     rng = random.Random(67)
     good, bad = 0x11, 0xE7
     good_context = routed(rng, bad)
@@ -457,8 +459,8 @@ def status_clear():
     return s
 
 
-def parity_repair():
-    s = Scenario("parity_repair", MIDDLE_SWITCHES)
+def parity_repair(revision=0):
+    s = Scenario("parity_repair", MIDDLE_SWITCHES, revision)
     rng = random.Random(71)
     three, seven, spare = 0x03, 0x07, 0xC4
     context_three = routed(rng, seven)
@@ -538,8 +540,8 @@ def parity_repair():
     return s
 
 
-def xrst():
-    s = Scenario("xrst", MIDDLE_SWITCHES)
+def xrst(revision=0):
+    s = Scenario("xrst", MIDDLE_SWITCHES, revision)
     rng = random.Random(79)
     indices = [0x31, 0x62, 0x93]
     contexts, previous = {}, None
@@ -688,8 +690,8 @@ def xrst():
     return s
 
 
-def axi_reset():
-    s = Scenario("axi_reset", MIDDLE_SWITCHES)
+def axi_reset(revision=0):
+    s = Scenario("axi_reset", MIDDLE_SWITCHES, revision)
     rng = random.Random(83)
     a, b, spare = 0x0A, 0xB0, 0x5C
     context_a = routed(rng, b)
@@ -765,16 +767,293 @@ def axi_reset():
     return s
 
 
-def main(names):
-    runs = {function.__name__: function for function in (workload, deskew, switch_point, registers, context_access,
-                                                         status_clear, parity_repair, xrst, axi_reset)}
-    CASES.mkdir(parents=True, exist_ok=True)
-    for name in names or runs:
-        scenario = runs[name]()
+def cfg_edge(edge):
+    return edge + edge % 2
+
+
+def swap_count(revision=1):
+    s = Scenario("swap_count", MIDDLE_SWITCHES, revision)
+    rng = random.Random(97)
+    a, b, c, bad = 0x14, 0x8A, 0xF1, 0x6D
+    context_a = routed(rng, b)
+    context_b = routed(rng, c, context_a.routes())
+    context_c = routed(rng, a, context_b.routes())
+    repaired = routed(rng, a, context_c.routes())
+    contexts = {a: context_a.words(), b: context_b.words(), c: context_c.words(), bad: spoiled(repaired.words(), 11, 3)}
+    marker_delay = 5
+    first = configure(s, contexts, [2, 0, 5, 1, 0, 3, 4, 0], [(p + 1) % 4 for p in range(PORTS)], marker_delay, a)
+    s.after(first)
+
+    def markers(*edges):
+        for edge in edges:
+            s.marker(edge)
+        s.after(max(edges) + marker_delay + 8)
+
+    # every marker with a good shadow swaps and counts
+    s.note(s.cursor, 1)
+    s.read(SWAP_COUNT)
+    s.read(INFO)
+    edge = s.cursor + 10
+    markers(*(edge + 37 * n for n in range(5)))
+    s.read(SWAP_COUNT)
+    s.read(MISSED_COUNT)
+
+    # markers one and two apart: the second finds no valid shadow, is missed and does not count
+    s.note(s.cursor, 2)
+    edge = s.cursor + 10
+    for gap in (1, 2, 3):
+        s.marker(edge)
+        s.marker(edge + gap)
+        edge += 40
+    s.after(edge)
+    s.read(SWAP_COUNT)
+    s.read(MISSED_COUNT)
+
+    # a start context with bad parity: every marker is missed until it is repaired over CTX_COMMIT
+    s.note(s.cursor, 3)
+    s.write(CTRL, 0)
+    s.write(START_CONTEXT, bad)
+    s.write(CTRL, 1)
+    edge = s.cursor + 20
+    markers(*(edge + 30 * n for n in range(3)))
+    s.read(SWAP_COUNT)
+    s.read(MISSED_COUNT)
+    s.read(PARITY_STATUS)
+    s.load(repaired.words())
+    s.commit(bad)
+    edge = s.cursor + 10
+    markers(edge, edge + 30, edge + 60)
+    s.read(SWAP_COUNT)
+    s.read(MISSED_COUNT)
+    s.read(STATUS)
+
+    # clearing RUN: a swap at the mid edge of the write still counts, markers after it are ignored
+    s.note(s.cursor, 4)
+    accept = cfg_edge(s.cursor + 20)
+    s.marker(accept + 1 - marker_delay - 3)
+    s.write(CTRL, 0, at=accept)
+    markers(accept + 4, accept + 30, accept + 60)
+    s.read(SWAP_COUNT)
+    s.read(MISSED_COUNT)
+    s.read(STATUS)
+    s.write(START_CONTEXT, b)
+    s.write(CTRL, 1)
+    edge = s.cursor + 20
+    markers(edge, edge + 30)
+    s.read(SWAP_COUNT)
+    s.read(STATUS)
+
+    # a swap at edge e against a clear at mid edge c + 1, for e = c, c + 1 and c + 2, with all strobes and none
+    for number, (offset, strobes) in enumerate(((0, 0xF), (1, 0xF), (-1, 0xF), (0, 0x0), (1, 0x0), (-1, 0x0))):
+        accept = cfg_edge(s.cursor + 40)
+        s.marker(accept - 30)
+        s.marker(accept + 1 + offset - marker_delay - 3)
+        s.note(accept, 10 + number)
+        s.write(SWAP_COUNT, 0xFFFF_FFFF if number % 2 else 0, strobes=strobes, at=accept)
+        s.after(accept + 12)
+        s.read(SWAP_COUNT)
+
+    # any write clears, whatever the strobes, the data and address bits 1:0
+    s.note(s.cursor, 20)
+    for number, (strobes, data) in enumerate(((0x1, 0x0000_0001), (0x2, 0xFFFF_0000), (0x4, 0x0000_FFFF),
+                                              (0x8, 0x8000_0000), (0xA, 0x1234_5678), (0x0, 0xFFFF_FFFF))):
+        edge = s.cursor + 10
+        markers(edge, edge + 20, edge + 40)
+        s.read(SWAP_COUNT + number % 4)
+        s.write(SWAP_COUNT + number % 4, data, strobes=strobes)
+        s.read(SWAP_COUNT)
+
+    # SWAP_COUNT and MISSED_COUNT clear only themselves
+    s.note(s.cursor, 21)
+    edge = s.cursor + 10
+    markers(edge, edge + 1, edge + 30, edge + 32)
+    s.write(MISSED_COUNT, 0)
+    s.read(SWAP_COUNT)
+    s.read(MISSED_COUNT)
+    edge = s.cursor + 10
+    markers(edge, edge + 2, edge + 30)
+    s.write(SWAP_COUNT, 0)
+    s.read(MISSED_COUNT)
+    s.read(SWAP_COUNT)
+
+    # INFO stays read-only; a clear and a read offered at one edge read the cleared count
+    s.note(s.cursor, 22)
+    s.write(INFO, 0x0000_0200)
+    s.read(INFO)
+    edge = s.cursor + 10
+    markers(edge, edge + 25)
+    s.write_read(SWAP_COUNT, 0, SWAP_COUNT)
+    s.read(SWAP_COUNT)
+    s.finish(s.cursor + 40)
+    return s
+
+
+def swap_saturation(revision=1):
+    s = Scenario("swap_saturation", MIDDLE_SWITCHES, revision)
+    rng = random.Random(101)
+    loop = 0x5B
+    s.load(routed(rng, loop).words())
+    s.commit(loop)
+    s.write(START_CONTEXT, loop)
+    s.read(SWAP_COUNT)
+    s.write(CTRL, 1)
+
+    # one context that names itself as successor, and a marker every third cycle: each one swaps
+    first = s.cursor + 10
+    count = SWAP_LIMIT + 3
+    s.marker_run(first, count, 3)
+    s.note(first, 1)
+
+    def read_at(swaps):
+        # swap n lands at first + 3n (MARKER_DELAY 0), and a read accepted at a swap edge sees a steady count
+        edge = first + 3 * swaps
+        s.read(SWAP_COUNT, at=edge if edge % 2 == 0 else edge + 3)
+
+    for swaps in (1, 12, 255, 4096, 0x7FFF, 0xFFF0, SWAP_LIMIT):
+        read_at(swaps)
+    s.after(first + 3 * count + 6)
+    s.note(s.cursor, 2)
+    s.read(SWAP_COUNT)
+    s.write(SWAP_COUNT, 0)
+    s.read(SWAP_COUNT)
+    edge = s.cursor + 10
+    s.marker(edge)
+    s.marker(edge + 20)
+    s.after(edge + 30)
+    s.read(SWAP_COUNT)
+    s.finish(s.cursor + 20)
+    return s
+
+
+def swap_reset(revision=1):
+    s = Scenario("swap_reset", MIDDLE_SWITCHES, revision)
+    rng = random.Random(103)
+    indices = [0x19, 0xA7, 0x4E]
+    contexts, previous = {}, None
+    for position, index in enumerate(indices):
+        context = routed(rng, indices[(position + 1) % 3], previous)
+        contexts[index] = context.words()
+        previous = context.routes()
+    offsets = [4, 0, 2, 6, 1, 0, 3, 5]
+    delays = [(p + 3) % 4 for p in range(PORTS)]
+    marker_delay = 3
+
+    def start_running():
+        for group, offset in enumerate(offsets):
+            s.write(GROUP_OFFSET + 4 * group, offset, free=True)
+        low, high = packed_delays(delays)
+        s.write(PORT_DELAY_LO, low, free=True)
+        s.write(PORT_DELAY_HI, high, free=True)
+        s.write(MARKER_DELAY, marker_delay, free=True)
+        s.write(START_CONTEXT, indices[0], free=True)
+        s.write(CTRL, 1, free=True)
+        return s.cursor + 40
+
+    def traffic(edge, count, spacing=41):
+        for n in range(count):
+            s.marker(edge + spacing * n)
+        s.after(edge + spacing * (count - 1) + marker_delay + 8)
+
+    first = configure(s, contexts, offsets, delays, marker_delay, indices[0])
+    traffic(first, 5)
+    s.read(SWAP_COUNT)
+
+    # xrst_n alone while markers keep arriving: SWAP_COUNT returns to 0, and with RUN clear after the release
+    # the markers that follow neither swap nor count
+    low = s.cursor + 70
+    s.note(low, 1)
+    for n in range(6):
+        s.marker(low - 40 + 21 * n)
+    s.xrst(low, low + 24)
+    release = low + 24
+    s.read(SWAP_COUNT, free=True, at=release)
+    s.read(INFO, free=True)
+    s.after(low + 100)
+    s.read(SWAP_COUNT)
+    s.read(STATUS)
+    s.read(MISSED_COUNT)
+    traffic(start_running(), 4)
+    s.read(SWAP_COUNT)
+
+    # xrst_n again, with a clear as the first access after the release
+    low = s.cursor + 40
+    s.note(low, 2)
+    s.marker(low - 12)
+    s.marker(low + 6)
+    s.xrst(low, low + 20)
+    release = low + 20
+    s.write(SWAP_COUNT, 0xFFFF_FFFF, free=True, at=release)
+    s.read(INFO, free=True)
+    s.read(SWAP_COUNT, free=True)
+    traffic(start_running(), 3)
+    s.read(SWAP_COUNT)
+
+    # axi_aresetn alone while markers keep arriving: the swaps inside it are counted, nothing else moves
+    low = s.cursor + 50
+    s.note(low, 3)
+    s.marker(low - 30)
+    for n in range(3):
+        s.marker(low + 5 + 12 * n)
+    s.arst(low, low + 40)
+    release = low + 40
+    s.read(SWAP_COUNT, free=True, at=release)
+    s.read(INFO, free=True)
+    for address in (CTRL, START_CONTEXT, MARKER_DELAY, MISSED_COUNT, GROUP_OFFSET + 12, PORT_DELAY_HI):
+        s.read(address, free=True)
+    traffic(s.cursor + 10, 2)
+    s.read(SWAP_COUNT)
+
+    # axi_aresetn in the cycle in which a clear acts: the clear is done, its response is lost
+    accept = cfg_edge(s.cursor + 10)
+    s.note(accept, 4)
+    s.marker(accept - 20)
+    s.write(SWAP_COUNT, 0, at=accept)
+    s.marker(accept + 6)
+    s.arst(accept + 1, accept + 13)
+    release = accept + 13
+    s.read(SWAP_COUNT, free=True, at=release)
+    s.read(INFO, free=True)
+
+    # axi_aresetn while a read of SWAP_COUNT waits: the response is lost, the count goes on
+    accept = cfg_edge(s.cursor + 10)
+    s.note(accept, 5)
+    s.read(SWAP_COUNT, at=accept)
+    s.arst(accept + 1, accept + 21)
+    s.marker(accept + 4)
+    release = accept + 21
+    s.read(SWAP_COUNT, free=True, at=release)
+    traffic(s.cursor + 10, 3)
+    s.read(SWAP_COUNT)
+    s.read(STATUS)
+    s.finish(s.cursor + 60)
+    return s
+
+
+RELEASED = (workload, deskew, switch_point, registers, context_access, status_clear, parity_repair, xrst, axi_reset)
+REVISION_ONE = (swap_count, swap_saturation, swap_reset)
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(description="Writes the testbench's program and context files.")
+    parser.add_argument("--revision", type=int, default=0,
+                        help="INFO.REVISION of the design under test; 1 adds SWAP_COUNT and its runs")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder for the NAME_program.hex and NAME_contexts.hex")
+    parser.add_argument("names", nargs="*")
+    options = parser.parse_args(arguments)
+    runs = {function.__name__: function for function in RELEASED}
+    if options.revision >= 1:
+        runs.update((function.__name__, function) for function in REVISION_ONE)
+    header = GENERATED
+    if options.revision:
+        header = (f"// generated by make eco{options.revision}-cases (model/make_cases.py --revision {options.revision}) "
+                  f"from the reference model in model/; do not edit")
+    options.out.mkdir(parents=True, exist_ok=True)
+    for name in options.names or runs:
+        scenario = runs[name](options.revision)
         model = simulate(scenario)
-        program = program_lines(scenario, model)
-        (CASES / f"{name}_program.hex").write_text("\n".join(program) + "\n")
-        (CASES / f"{name}_contexts.hex").write_text("\n".join(context_lines(scenario)) + "\n")
+        program = program_lines(scenario, model, header)
+        (options.out / f"{name}_program.hex").write_text("\n".join(program) + "\n")
+        (options.out / f"{name}_contexts.hex").write_text("\n".join(context_lines(scenario, header)) + "\n")
         swaps = sum(1 for _, kind, _ in model.events if kind == "swap")
         print(f"{name}: {scenario.end} cycles, {len(program) - 1} ops, {len(scenario.images)} images, {swaps} swaps, "
               f"{100 * unchecked_fraction(scenario, model):.1f}% of output words unchecked")

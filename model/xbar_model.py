@@ -8,12 +8,16 @@ BASE_LATENCY = 8
 INGRESS_STAGE = 4
 MAX_GROUP_OFFSET = 60
 MISSED_LIMIT = 0xFFFF
+SWAP_LIMIT = 0xFFFF
 
 OKAY, SLVERR = 0, 2
 
 CTRL, STATUS, START_CONTEXT, MARKER_DELAY = 0x000, 0x004, 0x008, 0x00C
 CTX_COMMIT, CTX_READ, PARITY_STATUS, MISSED_COUNT, INFO = 0x010, 0x014, 0x018, 0x01C, 0x020
 GROUP_OFFSET, PORT_DELAY_LO, PORT_DELAY_HI, CTX_BUFFER = 0x040, 0x060, 0x064, 0x100
+
+# from revision 1 (release 1.3): INFO.REVISION and SWAP_COUNT
+SWAP_COUNT = 0x024
 
 # output expectations at one sample edge
 ZERO, DATA, ANY, RANGE = 0, 1, 2, 3
@@ -65,8 +69,9 @@ class Uncertain:
 
 
 class XbarModel:
-    def __init__(self, middle_switches=15):
+    def __init__(self, middle_switches=15, revision=0):
         self.middle_switches = middle_switches
+        self.revision = revision
         self.memory = [None] * CONTEXTS
         self.buffer = [None] * WORDS
         self.routes = {}
@@ -90,6 +95,7 @@ class XbarModel:
         self.parity_index = 0
         self.parity_index_known = True
         self.missed_count = 0
+        self.swap_count = 0
         self.active = None
         self.active_index = 0
         self.shadow = None
@@ -125,7 +131,9 @@ class XbarModel:
         if address == MISSED_COUNT:
             return OKAY, self.missed_count, 0xFFFF_FFFF
         if address == INFO:
-            return OKAY, self.middle_switches, 0xFFFF_FFFF
+            return OKAY, self.revision << 8 | self.middle_switches, 0xFFFF_FFFF
+        if address == SWAP_COUNT and self.revision >= 1:
+            return OKAY, self.swap_count, 0xFFFF_FFFF
         if GROUP_OFFSET <= address < GROUP_OFFSET + 4 * GROUPS:
             return OKAY, self.group_offset[(address - GROUP_OFFSET) // 4], 0xFFFF_FFFF
         if address in (PORT_DELAY_LO, PORT_DELAY_HI):
@@ -151,6 +159,8 @@ class XbarModel:
             return OKAY if value <= MAX_GROUP_OFFSET else SLVERR
         known = (CTRL, START_CONTEXT, MARKER_DELAY, PARITY_STATUS, MISSED_COUNT, PORT_DELAY_LO, PORT_DELAY_HI)
         if address in known or CTX_BUFFER <= address < CTX_BUFFER + 4 * WORDS:
+            return OKAY
+        if address == SWAP_COUNT and self.revision >= 1:
             return OKAY
         return SLVERR
 
@@ -178,6 +188,8 @@ class XbarModel:
             pulse["clear_parity"] = True
         elif address == MISSED_COUNT:
             pulse["clear_missed"] = True
+        elif address == SWAP_COUNT:
+            pulse["clear_swaps"] = True
         elif GROUP_OFFSET <= address < GROUP_OFFSET + 4 * GROUPS:
             group = (address - GROUP_OFFSET) // 4
             value = merge(self.group_offset[group], data, strobes) & 0x3F
@@ -228,6 +240,7 @@ class XbarModel:
 
         pulse = self.pulses.pop(edge, {})
         missed = False
+        swapped = False
         parity_failure = None
         busy = False
 
@@ -241,6 +254,7 @@ class XbarModel:
                 self.shadow_valid = False
                 self.target = self.active.successor
                 self.fetches[edge + 1] = self.target
+                swapped = True
                 self.events.append((edge, "swap", self.active_index))
             elif self.run:
                 missed = True
@@ -281,6 +295,10 @@ class XbarModel:
             self.missed_count = 0
         if missed:
             self.missed_count = min(self.missed_count + 1, MISSED_LIMIT)
+        if pulse.get("clear_swaps"):
+            self.swap_count = 0
+        if swapped:
+            self.swap_count = min(self.swap_count + 1, SWAP_LIMIT)
 
         if self.command and edge % 2 == 1 and not busy and self.command[2].accept < edge:
             kind, index, transfer = self.command
