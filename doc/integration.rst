@@ -51,16 +51,94 @@ Hand-off views
        be read at the chip top, with the clocks, case analysis, port budgets
        and reset bounds given below.
    * - Liberty
-     - A timing model of the ports in mode ``func`` at SS (0.63 V, 100 C),
-       TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Arcs are given against the
-       ``xclk`` and ``pt_clk`` pins with the block's clock insertion
-       included.
+     - Timing models of the ports in mode ``func`` at SS (0.63 V, 100 C),
+       TT (0.7 V, 25 C) and FF (0.77 V, 0 C), a late and an early one at
+       each corner (see Timing models). Arcs are given against the ``xclk``
+       and ``pt_clk`` pins with the block's clock insertion included.
 
-Every port is registered inside the block, so no arc of the timing model
+Each view is checked against the layout or the block's own timing by ``make
+check-views`` (run record "Hand-off views").
+
+Timing models
+-------------
+
+Each corner has two Liberty models of the cell ``xbar`` with the same pins
+and arcs. The late model gives every arc as ``write_timing_model`` writes it,
+and the early model gives each clock-to-output arc by the earliest path to the
+output. The chip reads the late model for its latest paths and the early model
+for its earliest paths at the same corner, so setup is timed with the late
+model and hold with the early one.
+
+.. list-table:: Timing models of one corner (SS, TT or FF)
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - file
+     - read for
+     - arcs
+   * - ``xbar_SS.lib``, ``xbar_TT.lib``, ``xbar_FF.lib``
+     - latest paths (setup)
+     - Clock-to-output by the latest path to each output, setup and hold
+       at each input, and the clock pins' insertion (minimum and maximum
+       clock tree path).
+   * - ``xbar_SS_early.lib``, ``xbar_TT_early.lib``, ``xbar_FF_early.lib``
+     - earliest paths (hold)
+     - Clock-to-output by the earliest path to each output. Every other arc
+       and every transition table is that of the late model.
+
+.. list-table:: Arcs that each chip check reads
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - check at the chip
+     - late model
+     - early model
+   * - setup at a block input
+     - setup arc
+     -
+   * - hold at a block input
+     -
+     - hold arc
+   * - setup at a chip register fed by a block output
+     - clock-to-output
+     -
+   * - hold at a chip register fed by a block output
+     -
+     - clock-to-output
+
+In OpenSTA the pair of a corner is read as the maximum and minimum library,
+for example at FF::
+
+    read_liberty -max xbar_FF.lib
+    read_liberty -min xbar_FF_early.lib
+
+With several corners in one session, each scene takes its pair as
+``define_scene FF -mode func -liberty_max xbar_FF.lib -liberty_min
+xbar_FF_early.lib``, with the chip's own libraries of the corner in both
+lists. The timer warns of any pin or arc that the two models of a pair do not
+share.
+
+The hold arc of each input is the largest hold requirement over the earliest
+paths from the input, and its setup arc the largest setup requirement over the
+latest paths, so an input has one arc of each kind and the early model repeats
+them. A hold check at the chip that reads the late model alone is optimistic at
+each output by the difference between the two models there, which at 10 fF is
+up to 66.6 ps at SS, 44.7 ps at TT (both ``axi_awready``) and 32.7 ps at FF
+(``axi_arready``) in release 1.2.
+
+The arcs assume propagated clocks at the chip, which arrive at the ``xclk``
+and ``pt_clk`` pins. With an ideal clock the timer counts every arc from the
+block's registers instead. It takes the block's clock insertion (the clock
+pins' clock tree path arcs) off each clock-to-output and hold arc and adds it
+to each setup arc.
+
+Every port is registered inside the block, so no arc of the timing models
 passes through a memory. The AXI4-Lite arcs are given against ``xclk`` and
 apply only at the xclk edges that are cfg_clk edges (see Clocks). The reset
-ports have no timing arcs, and the scan ports are timed in mode ``shift``
-from the SDC. Each view is checked against the layout or the block's own timing by ``make check-views`` (run record "Hand-off views").
+ports have setup arcs from the 600 ps bound on their assertion (see Port
+budgets) and no hold arcs, and the scan ports are timed in mode ``shift`` from
+the SDC. The transition tables of both models are taken at the driver's
+latest input slew.
 
 Pins
 ----

@@ -1,5 +1,7 @@
 set session $::env(VIEW_SESSION)
-set views build/flow/views
+set source_folder build/flow
+if {[info exists ::env(VIEWS_SOURCE)]} { set source_folder $::env(VIEWS_SOURCE) }
+set views $source_folder/views
 if {[info exists ::env(VIEWS_DIR)]} { set views $::env(VIEWS_DIR) }
 file mkdir $views
 
@@ -54,9 +56,18 @@ proc lef_rect {indent x0 y0 x1 y1} {
     return "[string repeat { } $indent]RECT [microns [expr {$x0 - $dx}]] [microns [expr {$y0 - $dy}]] [microns [expr {$x1 - $dx}]] [microns [expr {$y1 - $dy}]] ;"
 }
 
+# arrival at an output by its latest or earliest path, in ps from the clock pin's rising edge
+proc port_arrival {port edge delay clock} {
+    set paths [find_timing_paths -${edge}_to [get_ports $port] -path_delay $delay -group_path_count 1]
+    if {[llength $paths] != 1} { error "$port $edge: no $delay path" }
+    set path [lindex $paths 0]
+    if {![regexp " $clock \\^ " [[$path path] tag]]} { error "$port $edge: not launched by a rising $clock edge" }
+    return [expr {[$path data_arrival_time] * 1e12}]
+}
+
 switch $session {
     abstract {
-        read_db build/flow/final.odb
+        read_db $source_folder/final.odb
         set block [ord::get_db_block]
         set tech [ord::get_db_tech]
         set die [$block getDieArea]
@@ -124,7 +135,7 @@ switch $session {
 
         # netlist with the scan chains, as written at the last stage
         # A copy keeps its source's time to the second, which make reads as out of date.
-        file copy -force build/flow/final.v $views/xbar.v
+        file copy -force $source_folder/final.v $views/xbar.v
         file mtime $views/xbar.v [clock seconds]
 
         # constraints of the timing model
@@ -157,14 +168,14 @@ switch $session {
         set libraries [dict create]
         foreach corner {SS FF} { dict set libraries $corner [read_corner_libraries $corner] }
         foreach library $macro_libraries { read_liberty $library }
-        read_db build/flow/final.odb
+        read_db $source_folder/final.odb
 
         # The parasitics are read ahead of the constraints, as sign-off reads them, so that the
         # reference registers are chosen on the extracted trees.
         set_mode $session
         foreach corner {SS FF} {
             define_scene $corner -mode $session -liberty [concat [dict get $libraries $corner] $macro_libraries]
-            read_spef -corner $corner build/flow/final.spef
+            read_spef -corner $corner $source_folder/final.spef
         }
         set ::clock_tree_built 1
         read_constraints constraints/$session.sdc
@@ -192,19 +203,89 @@ switch $session {
         # corner's libraries alone.
         read_corner_libraries $session
         foreach library $macro_libraries { read_liberty $library }
-        read_db build/flow/final.odb
+        read_db $source_folder/final.odb
         set ::clock_tree_built 1
         read_constraints $views/xbar_model.sdc
         set_propagated_clock [all_clocks]
-        read_spef build/flow/final.spef
+        read_spef $source_folder/final.spef
 
         # The model counts from the clock ports, so the clocks' source latency stays outside it.
         set_clock_latency -source 0 [all_clocks]
         write_timing_model -library_name xbar_$session -cell_name xbar $views/xbar_$session.lib
 
         # ASAP7 has one set of extraction rules, so the parasitics are the same at every corner
-        file copy -force build/flow/final.spef $views/xbar_$session.spef
+        file copy -force $source_folder/final.spef $views/xbar_$session.spef
         file mtime $views/xbar_$session.spef [clock seconds]
+    }
+
+    SS_early -
+    TT_early -
+    FF_early {
+        # early timing model of one corner
+        # write_timing_model gives each output its latest clock-to-output alone, and the chip
+        # times hold with the earliest. The early model is the corner's model with each
+        # clock-to-output table lowered by the gap between the latest and the earliest arrival at
+        # the port, both timed as the model times them, without port loads or derates. Setup, hold
+        # and clock tree arcs stay as written: the tool takes hold from the earliest paths already,
+        # and a setup check reads the late model.
+        set corner [lindex [split $session _] 0]
+        read_corner_libraries $corner
+        foreach library $macro_libraries { read_liberty $library }
+        read_db $source_folder/final.odb
+        set ::clock_tree_built 1
+        read_constraints $views/xbar_model.sdc
+        set_propagated_clock [all_clocks]
+        unset_timing_derate
+        set_load 0 [all_outputs]
+        read_spef $source_folder/final.spef
+        set_clock_latency -source 0 [all_clocks]
+
+        # clock pin of each output's arcs
+        set lines [read_lines $views/xbar_$corner.lib]
+        set clock_pins [dict create]
+        foreach line $lines {
+            if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { set clock "" }
+            regexp {^\s*related_pin : "([^"]+)";} $line -> clock
+            if {[regexp {^\s*timing_type : (\w+);} $line -> type] && $type in {rising_edge falling_edge}} {
+                if {$type ne "rising_edge"} { error "$pin: $type arcs, which the early model does not handle" }
+                dict set clock_pins $pin $clock
+            }
+        }
+        if {![dict size $clock_pins]} { error "no clock-to-output arcs in xbar_$corner.lib" }
+
+        # gap between the latest and the earliest arrival
+        dict for {pin clock} $clock_pins { set_output_delay 0 -clock $clock [get_ports $pin] }
+        set gaps [dict create]
+        set largest {0 none}
+        dict for {pin clock} $clock_pins {
+            foreach edge {rise fall} {
+                set gap [expr {[port_arrival $pin $edge max $clock] - [port_arrival $pin $edge min $clock]}]
+                dict set gaps $pin $edge $gap
+                if {$gap > [lindex $largest 0]} { set largest [list $gap "$pin $edge"] }
+            }
+        }
+
+        # the model with lowered clock-to-output tables
+        set early {}
+        set lowered 0
+        foreach line $lines {
+            regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+            regexp {^\s*timing_type : (\w+);} $line -> type
+            if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+                set edge [dict get {cell_rise rise cell_fall fall rise_transition {} fall_transition {}} $table]
+            }
+            if {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail] && $type eq "rising_edge" && $edge ne ""} {
+                set gap [dict get $gaps $pin $edge]
+                set line $head[join [lmap value [split $values ,] { format %.5f [expr {$value - $gap}] }] ,]$tail
+                incr lowered
+            }
+            if {[regexp {^library \(xbar_\w+\) \{$} $line]} { set line "library (xbar_${corner}_early) \{" }
+            lappend early $line
+        }
+        if {$lowered != 2 * [dict size $clock_pins]} { error "$lowered tables lowered for [dict size $clock_pins] outputs" }
+        write_lines $views/xbar_${corner}_early.lib $early
+        puts [format "early model: %d outputs, clock-to-output lowered by up to %.3f ps (%s)" \
+            [dict size $clock_pins] {*}$largest]
     }
 
     default { error "unknown view session $session" }

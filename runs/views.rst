@@ -287,3 +287,141 @@ the views and ran ``make check-views``; every check passed::
     SDC CHECK PASS for shift
 
 Sign-off's drc and lvs checks read the run's GDS and passed.
+
+Early timing models (release 1.2)
+---------------------------------
+
+The Liberty models gave each output one clock-to-output arc, from its latest
+path, so a chip that timed hold from them was optimistic at every output (the
+first item of Open and unchecked). ``write_timing_model`` has no option for
+the earliest paths. Its options are ``-scene``, ``-library_name`` and
+``-cell_name``, and in OpenSTA's model writer the clock-to-output arcs come
+from the latest arrival at the output. Its setup arcs are the largest setup
+requirement over an input's latest paths and its hold arcs the largest hold
+requirement over its earliest paths, so the inputs need no second arc.
+
+Each corner now has an early model, ``xbar_SS_early.lib``, ``xbar_TT_early.lib``
+and ``xbar_FF_early.lib``, written by the session ``SS_early`` (and so on) of
+``flow/views.tcl`` after the late model. The session times the block as the
+model's session does, and as the model writer does it leaves out the port
+loads and derates. Each clock-to-output table of the late model is lowered by
+the difference between the latest and the earliest arrival at its output and
+edge. Every other arc and the transition tables stay as in the late model, so
+that the timer pairs the two. The Integration notes (section Timing models)
+give the chip's use of each model.
+
+``scripts/check_views_early.tcl`` checks the early model of a corner against
+the late one and against the block at the same corner with the final SPEF.
+The two models must have the same pins and arcs, the same setup and clock
+tree arcs and table axes, and no early clock-to-output value above the late
+one, and the pair must read in sta as maximum and minimum library with no
+warning. At every output the model's clock-to-output at 10 fF is compared with
+the block's earliest arrival (``find_timing_paths -path_delay min``). It may
+read up to 4 ps below the block, because the table leaves the port's own wire
+out of the driver's load, which is pessimistic for hold, and up to 0.5 ps
+above. At every input the hold arc is compared with the worst hold slack of the
+block's earliest paths from a zero input delay, within 0.5 ps.
+
+.. list-table:: Early models of release 1.2 against the block
+   :header-rows: 1
+
+   * - corner
+     - late minus early at 10 fF, largest
+     - clock-to-output, model minus block (1,776 arcs)
+     - hold, largest difference (1,820 arcs)
+     - check
+   * - SS
+     - 66.6 ps (``axi_awready`` rise)
+     - -2.65 to -0.47 ps
+     - 0.001 ps
+     - pass
+   * - TT
+     - 44.7 ps (``axi_awready`` rise)
+     - -1.97 to -0.46 ps
+     - 0.001 ps
+     - pass
+   * - FF
+     - 32.7 ps (``axi_arready`` rise)
+     - -1.66 to -0.43 ps
+     - 0.001 ps
+     - pass
+
+The early models were written into ``build/flow/views`` beside release 1.2's
+views, which stayed as they were, and checked with::
+
+    make -o build/flow/final.odb -o build/flow/views/xbar_model.sdc -o build/flow/views/xbar.lef \
+        -o build/flow/views/xbar.v -o build/flow/views/xbar_SS.lib -o build/flow/views/xbar_TT.lib \
+        -o build/flow/views/xbar_FF.lib THREADS=4 check-views-early check-views-early-bad
+
+The ``-o`` options keep make from running the finish stage and from
+rewriting the views, which are older than the edited ``flow/views.tcl``. The
+three sessions took about 2.5 minutes and the checks with the bad input 8.2 minutes on
+4 threads. From the logs::
+
+    pass  same pins and arcs as xbar_FF.lib (1810 checked)
+    pass  setup and clock tree arcs and table axes as in xbar_FF.lib (5426 checked)
+    pass  early clock-to-output nowhere above the late (1776 checked)
+    pass  read in sta with the late model: 0 warning lines
+    pass  out_data[0]    rise clock-to-out to xclk    model   231.241 ps  block   232.168 ps at 10 fF
+    pass  in_data[0]     rise hold_rising  to xclk    model    84.191 ps  block    84.191 ps
+    pass  3596 arcs compared with the block at FF
+    note: the late model's clock-to-output exceeds the early one by up to 66.6 ps at SS (axi_awready rise)
+    EARLY MODEL CHECK PASS at SS
+    note: the late model's clock-to-output exceeds the early one by up to 44.7 ps at TT (axi_awready rise)
+    EARLY MODEL CHECK PASS at TT
+    note: the late model's clock-to-output exceeds the early one by up to 32.7 ps at FF (axi_arready rise)
+    EARLY MODEL CHECK PASS at FF
+
+The bad input ``tests/cases/bad_views_early.lib`` is an FF early model with
+the late clock-to-output of ``out_data[0]``, the SS hold arc of ``in_data[0]``
+and no other pins. The check failed on it::
+
+    FAIL  same pins and arcs as xbar_FF.lib (1810 checked): axi_araddr[0], ... and 1800 more
+    FAIL  read in sta with the late model: 4528 warning lines
+    FAIL  out_data[0]    rise clock-to-out to xclk    model   239.804 ps  block   232.168 ps at 10 fF
+    FAIL  out_data[0]    fall clock-to-out to xclk    model   239.812 ps  block   232.149 ps at 10 fF
+    FAIL  in_data[0]     rise hold_rising  to xclk    model    74.102 ps  block    84.191 ps
+    FAIL  in_data[0]     fall hold_rising  to xclk    model    38.719 ps  block    77.780 ps
+    check_views_early failed on the bad input, as it must
+
+The pairing was tried once by hand in sta, on a chip netlist with one ``xbar``
+instance, propagated clocks and 10 fF on the outputs. With the FF pair read
+as maximum and minimum library, hold at ``out_data[0]`` read 231.61 ps and at
+``axi_arready`` 266.97 ps, against 240.15 and 298.95 ps with the late model
+alone. Setup read 240.18 and 306.54 ps from the late model in both sessions,
+and the hold requirement at ``in_data[0]`` was 84.19 ps in both. Two scenes
+from ``define_scene -liberty_max -liberty_min`` gave 431.74 ps (earliest) and
+512.81 ps (latest) at ``axi_awready`` at SS, and 271.16 and 310.78 ps at FF.
+With ideal clocks the timer took the clock pins' clock tree path arcs off the
+clock-to-output arcs, so that ``out_data[0]`` read 118.26 ps earliest and
+27.06 ps latest from the late model alone.
+
+Views from another database
+---------------------------
+
+``views.mk`` takes the folder of the final database, DEF, netlist and SPEF
+as ``VIEWS_SOURCE`` (default ``build/flow``) and writes into ``VIEWS_DIR``
+(default ``VIEWS_SOURCE/views``). The checks of another source's views log
+into ``VIEWS_DIR/checks``. The views of the functional ECO follow from::
+
+    make VIEWS_SOURCE=build/eco1 THREADS=4 views check-views check-views-bad
+
+That command was not run, since ``build/eco1`` held no final database yet.
+With the defaults and the final ``flow/views.tcl``, release 1.2's views were
+rebuilt into a scratch folder and compared with ``build/flow/views``::
+
+    make -o build/flow/final.odb THREADS=4 VIEWS_DIR=build/views_check views
+    make -k -o build/flow/final.odb THREADS=4 VIEWS_DIR=build/views_check \
+        VIEW_CHECKS=build/views_check/checks check-views check-views-bad
+
+The LEF, netlist, model constraints, both SDC views, the three Liberty models
+and the three SPEF files were byte for byte identical to release 1.2's
+(``cmp``), and the early models to those written into ``build/flow/views``.
+The views took 9.8 minutes and the checks 12.7 minutes on 4 threads. Every
+check passed, the model check with the figures of run 5 (65.0, 43.4 and 31.6
+ps), and each bad input failed as it must.
+
+The transition tables of the early models are the late model's, taken at the
+driver's latest input slew, and are not compared with the block. The early
+models inherit the late model's load table, so they read early by the port's
+own wire as well.
