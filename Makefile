@@ -116,6 +116,8 @@ ci-flow: place early check-floorplan check-floorplan-bad
 
 ci:
 	signoff run signoff/xbar.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) eco1-sources
+	signoff run signoff/xbar_eco1.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_eco1
 	$(MAKE) ci-flow
 
 # routing: global route judged on its own, then detailed route
@@ -169,13 +171,19 @@ build/flow/reports/final.png: scripts/layout_image.py build/flow/final.odb FORCE
 
 handoff: views gds
 
-# sign-off, then the project's own checks on the final database
-signoff: handoff
+# sign-off, then the project's own checks on the final database, for release 1.2 and for the
+# ECO built on it
+signoff: handoff eco1-handoff
 	status=0; \
 	signoff run signoff/xbar.toml -j $(THREADS) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k CHECKS_DB=build/flow/final.odb CHECKS_SPEF=build/flow/final.spef \
 		SCAN_DB=build/flow/final.odb FOUR_STATE_NETLIST=build/flow/final.v \
 		check-cells check-clocks check-four-state check-scan check-views formal || status=1; \
+	$(MAKE) --no-print-directory clock-layers CLOCK_LAYERS_DB=build/flow/final.odb || status=1; \
+	signoff run signoff/xbar_eco1.toml -j $(THREADS) --record --out build/signoff/eco1 || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO1_CHECKS) \
+		check-cells check-clocks check-four-state check-scan check-views formal || status=1; \
+	$(MAKE) --no-print-directory clock-layers CLOCK_LAYERS_DB=$(ECO1)/final.odb || status=1; \
 	exit $$status
 
 # proof that the surviving control mutant of the AXI4-Lite slave changes no port, and the same

@@ -33,3 +33,45 @@ eco1-synth: $(ECO1_NETLIST)
 .PHONY: eco1-cases
 eco1-cases:
 	python3 model/make_cases.py --revision 1 --out tests/cases/eco1
+
+# the registers whose next state changes, and their fan-in cones in the new netlist
+LIBERTY_SS := $(sort $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+	$(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,L R SL,$(group)_$(vt)VT_SS_nldm_2*.lib.gz)) \
+	$(foreach vt,L R SL,SEQ_$(vt)VT_SS_nldm_*.lib))))
+$(ECO1)/cones.json: eco/cones.py $(NETLIST) $(ECO1_NETLIST) FORCE
+	@scripts/stage.sh eco1_cones $@ "python3 eco/cones.py $(NETLIST) $(ECO1_NETLIST) $@ $(LIBERTY_SS)" \
+		eco/cones.py $(NETLIST) $(ECO1_NETLIST)
+
+# the cones in release 1.2's final database: placed, clocked, stitched, repaired, routed globally
+ECO1_TCL := eco/setup.tcl $(STAGE_TCL)
+$(ECO1)/place.odb: eco/place.tcl $(ECO1_TCL) $(ECO1)/cones.json build/flow/final.odb build/flow/final.spef \
+		build/flow/scan_chains.json FORCE
+	@scripts/stage.sh eco1_place $@ "$(OPENROAD) eco/place.tcl" $(filter-out FORCE,$^)
+
+$(ECO1)/route.odb: eco/route.tcl $(ECO1_TCL) $(ECO1)/place.odb FORCE
+	@scripts/stage.sh eco1_route $@ "$(OPENROAD) eco/route.tcl" $(filter-out FORCE,$^)
+
+# hold in both modes at the fast corner alone, each in a session of its own, as sign-off times it
+$(ECO1)/hold.odb: eco/hold.tcl eco/hold_mode.tcl $(ECO1_TCL) constraints/shift.sdc $(ECO1)/route.odb FORCE
+	@scripts/stage.sh eco1_hold $@ "$(OPENROAD) eco/hold.tcl" $(filter-out FORCE,$^) $(ECO1)/route.spef
+
+$(ECO1)/final.odb: eco/finish.tcl $(ECO1_TCL) $(ECO1)/hold.odb FORCE
+	@scripts/stage.sh eco1_finish $@ "$(OPENROAD) eco/finish.tcl" $(filter-out FORCE,$^) $(ECO1)/hold.spef
+
+$(ECO1)/final.gds: scripts/write_gds.py $(ECO1)/final.odb FORCE
+	@scripts/stage.sh eco1_gds $@ "$(PYTHON_EXE) scripts/write_gds.py $(ECO1)/final.def $@ --top xbar \
+		--tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(KIT_LEFS) --gds $(KIT_GDS) \
+		--allow-empty 'fake.*'" $(filter-out FORCE,$^) $(ECO1)/final.def
+
+.PHONY: eco1-place eco1-route eco1
+eco1-place: $(ECO1)/place.odb
+eco1-route: $(ECO1)/route.odb
+eco1: $(ECO1)/final.gds
+
+# the project's checks on the ECO's final database, with its own chains, RTL and views
+ECO1_CHECKS := CHECKS=build/checks/eco1 CHECKS_DB=$(ECO1)/final.odb CHECKS_SPEF=$(ECO1)/final.spef \
+	SCAN_DB=$(ECO1)/final.odb SCAN_CHAINS=$(ECO1)/scan_chains.json FOUR_STATE_NETLIST=$(ECO1)/final.v \
+	FOUR_STATE_RTL=$(ECO1)/rtl VIEWS_SOURCE=$(ECO1)
+.PHONY: eco1-handoff
+eco1-handoff: $(ECO1)/final.gds
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) views

@@ -56,7 +56,7 @@ fi
 # design sources: the RTL, or a netlist with the kit's cells
 if [ $# -eq 0 ]; then
     name=rtl
-    design=(rtl/*.sv)
+    design=("${FOUR_STATE_RTL:-rtl}"/*.sv)
 else
     [ -f "$1" ] || fail "$1: no such file"
     name=$(basename "$1" | sed 's/\.s\?v$//')
