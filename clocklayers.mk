@@ -1,7 +1,7 @@
 # routed length of every clock net per layer, against the plan's bound on M1 to M3
 # The database is not a prerequisite, so that the check never starts a stage of the flow.
 CLOCK_LAYERS_DB ?= build/flow/final.odb
-CLOCK_LAYERS_DIR := build/checks/clock_layers
+CLOCK_LAYERS_DIR ?= build/checks/clock_layers
 CLOCK_LAYERS_NAME = $(CLOCK_LAYERS_DIR)/$(basename $(notdir $(CLOCK_LAYERS_DB)))
 CLOCK_LAYERS_TIME_LIMIT := 1800
 

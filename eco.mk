@@ -44,7 +44,7 @@ $(ECO1)/cones.json: eco/cones.py $(NETLIST) $(ECO1_NETLIST) FORCE
 
 # the cones in release 1.2's final database: placed, clocked, stitched, repaired, routed globally
 ECO1_TCL := eco/setup.tcl $(STAGE_TCL)
-$(ECO1)/place.odb: eco/place.tcl $(ECO1_TCL) $(ECO1)/cones.json build/flow/final.odb build/flow/final.spef \
+$(ECO1)/place.odb: eco/place.tcl eco/electrical.tcl $(ECO1_TCL) $(ECO1)/cones.json build/flow/final.odb build/flow/final.spef \
 		build/flow/scan_chains.json FORCE
 	@scripts/stage.sh eco1_place $@ "$(OPENROAD) eco/place.tcl" $(filter-out FORCE,$^)
 
@@ -71,7 +71,14 @@ eco1: $(ECO1)/final.gds
 # the project's checks on the ECO's final database, with its own chains, RTL and views
 ECO1_CHECKS := CHECKS=build/checks/eco1 CHECKS_DB=$(ECO1)/final.odb CHECKS_SPEF=$(ECO1)/final.spef \
 	SCAN_DB=$(ECO1)/final.odb SCAN_CHAINS=$(ECO1)/scan_chains.json FOUR_STATE_NETLIST=$(ECO1)/final.v \
-	FOUR_STATE_RTL=$(ECO1)/rtl VIEWS_SOURCE=$(ECO1)
+	FOUR_STATE_RTL=$(ECO1)/rtl VIEWS_SOURCE=$(ECO1) FORMAL_RTL=$(ECO1)/rtl FORMAL_BUILD=build/formal/eco1
 .PHONY: eco1-handoff
 eco1-handoff: $(ECO1)/final.gds
 	$(MAKE) --no-print-directory $(ECO1_CHECKS) views
+
+# the except list of the ECO's [frozen] table, from its own record and the wires that differ
+# from release 1.2's final DEF; writes signoff/xbar_eco1.toml, which is committed
+.PHONY: eco1-frozen
+eco1-frozen: $(ECO1)/final.gds
+	python3 eco/wire_changes.py build/flow/final.def $(ECO1)/final.def $(ECO1)/wires_changed.txt
+	python3 eco/frozen_except.py $(ECO1) build/flow/scan_chains.json signoff/xbar_eco1.toml $(ECO1)/wires_changed.txt

@@ -312,34 +312,104 @@ puts $stream [join $lines ",\n"]
 puts $stream "\]"
 close $stream
 
-# repair of the new logic only: every cell of the release and every net whose pins did not
-# change keep their sizes and buffers
-set kept_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $connections $name] && [dict get $connections $name] eq [pin_names $net]} {
-        $net setDoNotTouch 1
-        lappend kept_nets $net
-    }
-}
-set kept_cells {}
-foreach inst [$block getInsts] {
-    if {[dict exists $cells [$inst getName]]} {
-        $inst setDoNotTouch 1
-        lappend kept_cells $inst
-    }
-}
 report_clock_slack $report.before_repair.txt
-repair_design
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-foreach net $kept_nets { $net setDoNotTouch 0 }
-foreach inst $kept_cells { $inst setDoNotTouch 0 }
+
+# slew and capacitance of the new logic
+# The synthesised cones have small cells and no wire buffers. On placement estimates, with the
+# slew limit lowered from 320 to 220 ps for the estimate's error, each miss on a changed net
+# first takes the largest size of its driver's cell in the fastest threshold voltage, when the
+# driver is new; otherwise, or when that is not enough, a BUFx4f goes beside the driver for the
+# new loads. The first route, without this, left 346 to 706 ps of slew on the read path's nets.
+# repair_design cannot do it here, since it buffers in front of the release's cells, which must
+# not change (RSZ-3006).
+# Each round times a copy of the database in a process of its own (eco/electrical.tcl), because
+# placement estimates in this session, beside the incremental global route, stop the next
+# change (EST-0104).
+proc electrical_misses {} {
+    write_db $::eco/electrical.odb
+    exec env ELECTRICAL_DB=$::eco/electrical.odb ELECTRICAL_OUT=$::eco/reports/electrical.txt \
+        [info nameofexecutable] -no_init -exit -threads [sta::thread_count] eco/electrical.tcl >@ stdout 2>@ stderr
+    set nets {}
+    foreach pin [split [string trim [read [open $::eco/reports/electrical.txt]]] \n] {
+        if {$pin eq ""} continue
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set name [$net getName]
+        if {[dict exists $::connections $name] && [dict get $::connections $name] eq [pin_names $net]} continue
+        dict set nets $name $net
+    }
+    return [dict values $nets]
+}
+proc largest_fastest {master} {
+    if {![regexp {^(.*?)(x\d+f?|xp\d+)_ASAP7_75t_(L|R|SL)$} $master -> stem size vt]} { return "" }
+    set best ""
+    set best_drive 0
+    foreach candidate [get_lib_cells */${stem}x*_ASAP7_75t_SL] {
+        set name [get_name $candidate]
+        if {![regexp "^${stem}x(\\d+)f?_ASAP7_75t_SL\$" $name -> drive]} continue
+        if {$drive > 4 || $drive <= $best_drive} continue
+        set best $name
+        set best_drive $drive
+    }
+    return $best
+}
+set resized_new 0
+set wire_buffers 0
+set buffered {}
+for {set round 0} {$round < 3} {incr round} {
+    set misses [electrical_misses]
+    puts "eco: round $round, [llength $misses] changed nets over 220 ps of slew or 30 fF"
+    if {![llength $misses]} break
+    foreach net $misses {
+        set name [$net getName]
+        if {[dict exists $buffered $name]} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {![dict exists $cells [[$iterm getInst] getName]] || ![dict exists $connections $name]} {
+                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        set inst [$driver getInst]
+        if {$round == 0 && ![dict exists $cells [$inst getName]] && ![string match eco1_wire* [$inst getName]]} {
+            set larger [largest_fastest [[$inst getMaster] getName]]
+            if {$larger ne "" && $larger ne [[$inst getMaster] getName]} {
+                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+                incr resized_new
+                continue
+            }
+        }
+        lassign [$driver getAvgXY] found dx dy
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets $name] -load_pins $loads \
+            -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
+            -buffer_name eco1_wire_$wire_buffers -net_name eco1_wire_net_$wire_buffers
+        dict set buffered $name 1
+        incr wire_buffers
+    }
+}
+puts "eco: $resized_new new cells resized, $wire_buffers buffers on new nets"
+foreach net [electrical_misses] {
+    puts "eco: [$net getName] still over 220 ps of slew or 30 fF on the estimate"
+}
+
+# the repair's cells are legalized before the hold repair
+foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
 
 # Hold at the changed register inputs and the moved scan inputs, at the fast corner: delay
-# cells in front of each one that is under the margin. The new nets have no wires yet, and the
-# release's own hold repair is not repeated, so repair_timing -hold is not used here (with the
-# release's cells untouchable it also stops on their outputs, RSZ-3009).
+# cells in front of each one that is under the margin. The new nets have no wires yet. Every
+# other endpoint is left to the hold stage on the routed database (eco/hold.tcl), which times
+# both modes; repair_timing -hold would also work on the release's own endpoints near the
+# margin, and with the release's cells marked untouchable it stopped on their outputs (RSZ-3009).
 set hold_margin 15
 set hold_pins {}
 foreach change [dict get $patch changed] {
@@ -347,6 +417,7 @@ foreach change [dict get $patch changed] {
     lappend hold_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 foreach inst [concat $order [list $next]] { lappend hold_pins "[$inst getName]/SI" }
+
 proc hold_slack {pin} {
     set paths [find_timing_paths -to [get_pins $pin] -path_delay min -scenes fast -group_path_count 1 -endpoint_path_count 1]
     if {![llength $paths]} { return "" }

@@ -2,9 +2,11 @@
 
 FORMAL_BUILD ?= build/formal
 FORMAL_TIME_LIMIT := 1200
-SLAVE := rtl/xbar_axi_slave.sv
+# the RTL folder: rtl/, or the ECO's patched copy
+export FORMAL_RTL ?= rtl
+SLAVE := $(FORMAL_RTL)/xbar_axi_slave.sv
 SBY_FILES := tests/formal/axi_slave_mutant.sby tests/formal/axi_slave_miter.sv tb/four_state/ICGx1_ASAP7_75t_L.sv \
-	rtl/xbar_reset_sync.sv rtl/xbar_clock_gen.sv rtl/xbar_icg.sv rtl/xbar_registers.sv $(SLAVE)
+	$(addprefix $(FORMAL_RTL)/,xbar_reset_sync.sv xbar_clock_gen.sv xbar_icg.sv xbar_registers.sv) $(SLAVE)
 
 ifeq ($(wildcard $(SLAVE)),)
 $(error run from the repository root)

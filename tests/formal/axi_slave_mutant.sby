@@ -19,13 +19,11 @@ prep -top axi_slave_miter
 
 [files]
 tb/four_state/ICGx1_ASAP7_75t_L.sv
-rtl/xbar_reset_sync.sv
-rtl/xbar_clock_gen.sv
-rtl/xbar_icg.sv
-rtl/xbar_registers.sv
-rtl/xbar_axi_slave.sv
 tests/formal/axi_slave_miter.sv
 --pycode-begin--
 import os
+rtl = os.environ.get("FORMAL_RTL", "rtl")
+for name in ("xbar_reset_sync.sv", "xbar_clock_gen.sv", "xbar_icg.sv", "xbar_registers.sv", "xbar_axi_slave.sv"):
+    output(f"{rtl}/{name}")
 output(os.environ["FORMAL_MUTANT"])
 --pycode-end--
