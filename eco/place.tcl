@@ -406,10 +406,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # Hold at the changed register inputs and the moved scan inputs, at the fast corner: delay
-# cells in front of each one that is under the margin. The new nets have no wires yet. Every
-# other endpoint is left to the hold stage on the routed database (eco/hold.tcl), which times
-# both modes; repair_timing -hold would also work on the release's own endpoints near the
-# margin, and with the release's cells marked untouchable it stopped on their outputs (RSZ-3009).
+# cells in front of each one that is under the margin. The new nets have no wires yet, and the
+# release's own hold repair is not repeated, so repair_timing -hold is not used here (with the
+# release's cells untouchable it also stops on their outputs, RSZ-3009).
 set hold_margin 15
 set hold_pins {}
 foreach change [dict get $patch changed] {
@@ -418,6 +417,18 @@ foreach change [dict get $patch changed] {
 }
 foreach inst [concat $order [list $next]] { lappend hold_pins "[$inst getName]/SI" }
 
+# the flops of each leaf that took a new register now see their clock a little later
+set leaf_nets {}
+foreach inst $new_registers { dict set leaf_nets [[[$inst findITerm CLK] getNet] getName] 1 }
+foreach name [dict keys $leaf_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {[lsearch -exact $new_registers $inst] >= 0 || [$iterm isOutputSignal]} continue
+        foreach pin {D SI} {
+            if {[$inst findITerm $pin] ne "NULL"} { lappend hold_pins "[$inst getName]/$pin" }
+        }
+    }
+}
 proc hold_slack {pin} {
     set paths [find_timing_paths -to [get_pins $pin] -path_delay min -scenes fast -group_path_count 1 -endpoint_path_count 1]
     if {![llength $paths]} { return "" }
