@@ -59,6 +59,37 @@ Hand-off views
 Each view is checked against the layout or the block's own timing by ``make
 check-views`` (run record "Hand-off views").
 
+Views of ECO 1
+--------------
+
+ECO 1 (``SWAP_COUNT`` and ``INFO.REVISION``) is not signed off, and its
+views are for trial integration only. ``make eco1-handoff`` writes them to
+build/eco1/views from the ECO's final database. Against release 1.2's views
+(eco/compare_views.py on the views of ECO 1's route 3):
+
+.. list-table:: ECO 1 against release 1.2
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - change
+   * - LEF
+     - none: the same pins, straps and obstructions
+   * - netlist
+     - the same ports; 1,168 cells added (the 16 ``SWAP_COUNT`` registers
+       ``u_control.u_registers.swap_count[15:0]``, their cones and the read
+       multiplexer's bits 15:0) and 699 removed
+   * - SDC
+     - the reference pins of the port budgets (the flop at each clock's mean
+       arrival) are other flops; every budget is the same
+   * - Liberty
+     - the same pins and arcs; at SS 1,149 pins have a table that moved by over
+       0.5 ps, most of them by the xclk insertion, whose mean is 3.1 ps later,
+       and the most ``axi_rdata[15]``, whose clock-to-output is up to 27.4 ps
+       later (17.3 ps at TT, 12.1 ps at FF)
+   * - SPEF
+     - the changed and rerouted nets (2,699 nets whose wires differ)
+
 Timing models
 -------------
 

@@ -137,7 +137,32 @@ these limits:
 - The ECO stage lists fast-corner hold in mode func with ``scan_en`` free,
   not in mode ``shift``; sign-off times both modes.
 - The Liberty model's clock-to-output is late-only (up to 65.0 ps above the
-  early arrival at SS in run 5), so chip hold on outputs needs margin or flat
-  timing.
+  early arrival at SS in run 5). From commit 424034d the views of the same
+  database also hold an early model for each corner, whose clock-to-output
+  follows the earliest arrival (xbar_SS_early.lib, xbar_TT_early.lib,
+  xbar_FF_early.lib), for the chip's hold check (Integration notes, section
+  Timing models).
+- No stage checks that the clock nets stay on M4 to M7. The clock-net layer
+  report (``make clock-layers``, runs/clock_layers.rst) finds one trunk,
+  ``clknet_4_11_0_xclk_regs``, with 5.69 um on M1 to M3 against the plan's
+  bound of 5.00 um (about 0.4 ps by estimate).
 
 Release 1.1's and 1.0's views and figures are superseded.
+
+Sign-off run again
+------------------
+
+The release-1.2 half of ``make signoff`` ran again on run 5's database in the
+working checkout, with the view scripts of commit 424034d: the views (with
+the early models), the whole sign-off with
+``--record``, and the project's checks. Sign-off gave SIGNOFF PASS with 28
+checks, and runs/signoff.csv came out unchanged byte for byte. Cells, clocks,
+four-state, scan, the views' checks (the early models' check included) and the
+formal proof passed with the figures above.
+
+ECO 1
+-----
+
+ECO 1 (``SWAP_COUNT`` and ``INFO.REVISION``), planned as release 1.3, is built
+on this release's final database and is not signed off (runs/eco1.rst). This
+release stays the one to integrate until it is.

@@ -135,3 +135,14 @@ input ``tests/cases/bad_clock_layers.def``, a trunk of three buffers with
 Not done: the failing net was not rerouted, because release 1.2 is frozen, and
 its delay was not taken from an extraction. The check was run on the three
 routed databases only.
+
+ECO 1
+-----
+
+On ECO 1's final database (build/eco1/final.odb, route 3 in the ECO 1
+record) the same 1,084 clock nets were found. The trunks are unchanged
+(8,007.9 um, the same net over the bound by the same 0.69 um), and the
+leaves have 10,867.8 um, 15.1 um more than in release 1.2, of which 4,752.6 um
+on M1 to M3 (43.7%); no leaf is over its bound. The five leaves that took the
+new registers were routed again, and three other leaves were moved by the
+router.

@@ -219,3 +219,36 @@ taps. A dash means that the run did not reach the stage that gives the figure.
      - 51,679
      - 7,059.0
      - Closure of the sign-off misses (section Run 5)
+   * - ECO 1 route 1
+     - 6e17648
+     - ECO placement, detailed route
+     - +152.9
+     - 0
+     - +7.5
+     - \-
+     - 0
+     - \-
+     - \-
+     - ECO 1 (section Routing and what failed)
+   * - ECO 1 route 2
+     - working tree
+     - ECO placement with 80 um buffers, detailed route
+     - +143.7
+     - 0
+     - +8.1
+     - \-
+     - 0
+     - \-
+     - \-
+     - ECO 1 (section Routing and what failed)
+   * - ECO 1 route 3
+     - 23cc8e1
+     - ECO placement with repair from estimates, detailed route, fill, GDS, whole sign-off
+     - +157.1
+     - 0
+     - +8.0
+     - \-
+     - 0
+     - 52,148
+     - 7,094.6
+     - ECO 1 (section Routing and what failed)

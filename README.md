@@ -16,16 +16,31 @@ project's own OpenROAD stages.
 signed off with every target met**: the whole sign-off run on its final
 database gives SIGNOFF PASS at level `xbar` (28 checks pass), every project
 check that `make signoff` runs passes (cells, clocks, four-state, scan, the
-views' checks and the formal proof), and `signoff/pending` is empty. Its
+views' checks and the formal proof), and `signoff/pending` holds no
+sign-off item for it. Its
 figures come from run 5: `make signoff` in the working checkout with an empty
 build folder rebuilt every stage from synthesis on 8 threads and ran the whole
 sign-off with `--record` and the project's checks. The flow scripts are those
 of commit 29cf56c. The stages up to detailed routing ran under commit
 ecd0a73, whose flow scripts differ from 29cf56c's only in flow/clock_eco.tcl, which
 no earlier stage reads; the clock ECO and every later stage ran under
-29cf56c. The commits after 29cf56c change only documents, run records, the
-pending list and the recorded figures. Run 5 was not repeated in a fresh
-clone. The release note is doc/release.rst.
+29cf56c. The commits after 29cf56c change no script or input that a stage
+of release 1.2 reads: at commit 23cc8e1 `make` still reports every stage from
+synthesis to the GDS with its inputs unchanged. The view scripts changed
+(early timing models), and release 1.2's views rebuilt from the same database
+are byte-identical besides the new early models. Run 5 was not repeated in a
+fresh clone. The release note is doc/release.rst.
+
+**ECO 1**, the change planned as release 1.3, adds the register
+`SWAP_COUNT` and the field `INFO.REVISION` (doc/interface.rst) as a
+functional ECO on release 1.2's final routed database (eco/, eco.mk). It is
+built and routed but **not signed off, and release 1.3 is not declared**: the
+new read-path nets miss the signal slew limit (up to 639.7 ps against 320 ps
+on 313 pins after the ECO's detailed route), see runs/eco1.rst. Its RTL and
+bench patches, the reference model's revision option, the ECO bench (12
+runs), coverage and mutants pass; the rest of the ECO's state is in the table
+at the end of the next section. Until ECO 1 is signed off, release 1.2 is the
+block to integrate.
 
 ![routed layout](runs/final.png)
 
@@ -79,6 +94,33 @@ die's 308 windows, as it samples, and the memory stand-ins have no layout;
 the figures that rest on the memories' typical-only view are estimates (see
 the Integration notes).
 
+### ECO 1 against release 1.2
+
+"ECO 1" is `signoff run signoff/xbar_eco1.toml` (build/signoff/eco1) and the
+project's checks on the ECO's final database (build/eco1), built with the
+ECO scripts of commit 23cc8e1 on release 1.2's final database (route 3 in
+runs/eco1.rst). Its route stage wrote a complete
+database but has no record of completion, because its make was stopped (a
+second route of another placement ran into the same files by mistake), so
+the fill, final database and GDS were written by eco/finish.tcl and the GDS
+command of eco.mk run by hand on it, without the two-mode hold stage.
+Sign-off ran without `--record`.
+
+| target | specification | ECO 1 (route 3) | release 1.2 (run 5) | source |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL** (27 checks pass; electrical, frozen and record fail) | SIGNOFF PASS | sign-off |
+| setup, every clock and mode | 0 ps or better | +156.6 ps (func, SS) | +167.0 ps (func, SS) | sign-off slack |
+| hold, every clock and mode | 0 ps or better | +8.0 ps (FF, func and shift) | +9.9 ps (FF, func and shift) | sign-off slack |
+| signal slew | at most 320 ps | **639.7 ps, 313 pins over at SS (miss)** | 315.5 ps | sign-off electrical |
+| capacitance | Liberty limits | **48.1 fF against 46.1 on 1 pin (miss)** | within | sign-off electrical |
+| xclk insertion, latest unscheduled flop | at most 350 ps | 300.2 ps, mean 286.0 ps | 297.4 ps, mean 282.9 ps | own check-clocks |
+| skew, unscheduled xclk flops | at most 80 ps | 48.2 ps | 48.2 ps | own check-clocks |
+| cfg_clk insertion | at most 420 ps | 341.0 ps | 339.2 ps | own check-clocks |
+| scheduled memory offsets | within 15 ps of -60 ps | deskew -64.8 to -57.2 ps, context -64.4 to -49.7 ps | deskew -63.5 to -60.0 ps, context -65.1 to -53.4 ps | own check-clocks |
+| hold buffers, SLVT share | 8% of area, 32% of cells | 3.49%, 8.58% | 3.50%, 8.17% | own check-cells |
+| cells added, removed, resized, moved | at most 1,203, 1,094, 0, 0 (the ECO's goals) | 1,168, 699, 0, 0; 2,699 nets rerouted | none | sign-off frozen |
+| placed cells | about 48,000 (estimate) | 52,148 | 51,679 | own check-cells, sign-off placement |
+
 ## What is closed and what is open
 
 Closed: the specification (doc/), the RTL at full size, the testbench with
@@ -89,15 +131,32 @@ slew, setup and hold in both modes at SS, TT and FF, the clock targets
 offsets), and a routed, DRC- and LVS-clean GDS with hand-off views and their
 checks: sign-off passes and so does every project check.
 
-Open: nothing stands on `signoff/pending`. Known limits of the evidence are
-listed in the release note (doc/release.rst, section Known limits): run 5 was
-built in the working checkout, not a fresh clone; the memories' timing and
-power are estimates from their typical-only stand-ins; the DRC deck samples
-the die. runs/closure.rst records each class, its cause, the fixes and the
-figures before and after.
+Open for release 1.2: no sign-off item stands on `signoff/pending` for it;
+the project's own row `clock-layers` there notes the trunk below. Known
+limits of the evidence are listed in the release note (doc/release.rst,
+section Known limits): run 5 was built in the working checkout, not a fresh
+clone; the memories' timing and power are estimates from their typical-only
+stand-ins; the DRC deck samples the die; one clock trunk has 5.69 um on M1 to
+M3 against the plan's bound of 5.00 um (runs/clock_layers.rst).
+runs/closure.rst records each class, its cause, the fixes and the figures
+before and after. The release-1.2 half of `make signoff` ran again in this
+checkout with the early timing models added to the views: SIGNOFF PASS with
+28 checks, runs/signoff.csv unchanged, every project check passing.
 
-RTL freeze is declared at commit 3f723f7, the last change to rtl/. None of
-the open items calls for an RTL change.
+Open for ECO 1, each on `signoff/pending` under `xbar_eco1`: signal slew and
+one pin's capacitance on the new read-path nets (the placement of the cones,
+runs/eco1.rst), and the record of the ECO's sign-off run, which was not
+recorded while it is not signed off. The frozen check, which failed in that
+run on an except list written from another placement run's record, passes on
+the same database with the list that the committed scripts write
+(build/signoff/eco1_frozen). The ECO's own scripts are committed and `make
+signoff` runs both configurations, but it has not been run end to end: the
+ECO's database was finished by hand after its route stage was stopped
+without a record of completion, and release 1.2 was not rebuilt from a clean
+checkout first.
+
+RTL freeze is declared at commit 3f723f7, the last change to rtl/. ECO 1's
+RTL change is the patch eco/rtl.patch, applied to a copy.
 
 ## Building and testing
 
@@ -106,19 +165,25 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run signoff/xbar.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement, `signoff run --early` on the placed
-database and the floorplan check. `make signoff` rebuilds every stage from
+applies the ECO's patches (`make eco1-sources`) and runs
+`signoff run signoff/xbar_eco1.toml --only lock,design,bench`, then the flow
+through global placement, `signoff run --early` on the placed database and
+the floorplan check. `make signoff` rebuilds every stage from
 synthesis to GDS and the hand-off views, runs the whole sign-off with
 `--record` (which writes runs/signoff.csv), and then the project's own checks:
 cells, clocks, four-state, scan, the views' checks and the formal proof of
-the surviving mutant (`make formal`). `make feed-points` writes sign-off's
+the surviving mutant (`make formal`), for release 1.2 and then for ECO 1
+(`make eco1` builds the ECO's stages, `make eco1-frozen` writes the except
+list of its frozen table, `make eco1-cases` its bench cases). The clock-net
+layer report (`make clock-layers`) runs on both final databases; it is a
+report and does not set the status. `make feed-points` writes sign-off's
 supply feed points into signoff/xbar.toml from the bump plan and the built
 grid.
 
 Tools: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD and OpenSTA, Yosys
-with read_slang, SymbiYosys with yosys-abc, Verilator, Icarus Verilog and
-KLayout. build/ holds every generated file and is not committed.
+with read_slang, SymbiYosys with yosys-abc, Verilator, Icarus Verilog,
+KLayout, Z3 (the ECO's register comparison) and GNU patch. build/ holds every generated file and is not committed.
 
 ## Layout of the repository
 
@@ -132,6 +197,7 @@ KLayout. build/ holds every generated file and is not committed.
 | constraints/ | SDC for modes func and shift |
 | flow/ | ORFS synthesis settings, the bump plan and the project's stage scripts |
 | scripts/ | scan, floorplan, cell, clock and view checks, feed points and helpers |
-| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| signoff/ | sign-off configurations (release, ECO 1), the specification's limits and the pending list |
+| eco/ | ECO 1: RTL and bench patches, its stage scripts and design description |
 | doc/ | plan, interface, design review and integration notes |
 | runs/ | run table, run records and the achieved skew schedule |
