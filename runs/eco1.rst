@@ -171,10 +171,15 @@ cells spans the distance with long nets between them. The placement estimate
 saw none of the worst nets over 220 ps, and the router then took them well
 beyond their bounding boxes: ``eco1_net_897`` (INVx1 to an OA211x2, 68 um
 apart) was routed with 171 um of wire, and the release's net ``_00071_``,
-whose flop now also feeds a new NAND2x1 47 um away, with 224 um. The next
-step is to place the cones with the global placer on the new cells alone, or
-to buffer every changed net by its routed length after global routing, and to
-take the buffers' places from the route; neither was built.
+whose flop now also feeds a new NAND2x1 47 um away, with 224 um. On the
+global route of the same placement the estimate is much closer: eco/slew_estimate.tcl
+(``estimate_parasitics -global_routing`` on build/eco1/place.odb, SS) finds 301
+pins over 320 ps, 244 of them among the 313 that sign-off found after detailed
+routing, and 1,021 over 220 ps, which hold all 313. The next step is
+therefore to repair the new nets on global-route estimates after the
+incremental global route (or to place the cones with the global placer on the
+new cells alone) and route the repaired nets globally again before the
+detailed route; neither was built.
 
 A variant of the last placement stage without the hold rule for the leaves'
 flops (53 delay cells) was routed at the same time, by mistake, into the same
