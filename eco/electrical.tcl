@@ -1,5 +1,6 @@
-# Slew and capacitance misses of a placed ECO database on placement estimates, at SS, with the
-# limits lowered to 220 ps and 30 fF for the estimate's error: ELECTRICAL_DB names the database,
+# Slew and capacitance misses of a placed ECO database on placement estimates, or on
+# global-route estimates with ELECTRICAL_PARASITICS=global_routing, at SS, with the limits
+# lowered to 220 ps and 30 fF for the estimate's error: ELECTRICAL_DB names the database,
 # ELECTRICAL_OUT the file that gets one pin a line.
 source eco/setup.tcl
 read_db $::env(ELECTRICAL_DB)
@@ -9,7 +10,9 @@ read_constraints $func_sdc
 source $platform/setRC.tcl
 set_clock_wire_rc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set parasitics placement
+if {[info exists ::env(ELECTRICAL_PARASITICS)]} { set parasitics $::env(ELECTRICAL_PARASITICS) }
+estimate_parasitics -$parasitics
 set_max_transition 220 [current_design]
 set_max_capacitance 30 [current_design]
 
@@ -23,4 +26,4 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]
     incr count
 }
 close $stream
-puts "electrical: $count pins over 220 ps of slew or 30 fF on placement estimates"
+puts "electrical: $count pins over 220 ps of slew or 30 fF on $parasitics estimates"

@@ -325,9 +325,10 @@ report_clock_slack $report.before_repair.txt
 # Each round times a copy of the database in a process of its own (eco/electrical.tcl), because
 # placement estimates in this session, beside the incremental global route, stop the next
 # change (EST-0104).
-proc electrical_misses {} {
+proc electrical_misses {{parasitics placement}} {
     write_db $::eco/electrical.odb
     exec env ELECTRICAL_DB=$::eco/electrical.odb ELECTRICAL_OUT=$::eco/reports/electrical.txt \
+        ELECTRICAL_PARASITICS=$parasitics \
         [info nameofexecutable] -no_init -exit -threads [sta::thread_count] eco/electrical.tcl >@ stdout 2>@ stderr
     set nets {}
     foreach pin [split [string trim [read [open $::eco/reports/electrical.txt]]] \n] {
@@ -498,6 +499,74 @@ foreach net [$block getNets] {
     lappend rerouted $name
 }
 global_route -end_incremental -congestion_report_file $report.overflow.rpt
+
+# slew on global-route estimates
+# The placement estimate saw few of the routed slew misses; the global route's estimate of the
+# same placement found all 313 of them over 220 ps (eco/slew_estimate.tcl). Each round repairs
+# the changed nets over 220 ps there, in the same way as above, a net already buffered taking a
+# second buffer at the middle of its new loads, and routes the changed nets globally again.
+foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+set second_buffers 0
+for {set round 0} {$round < 2} {incr round} {
+    set misses [electrical_misses global_routing]
+    puts "eco: global-route round $round, [llength $misses] changed nets over 220 ps of slew or 30 fF"
+    if {![llength $misses]} break
+    global_route -start_incremental
+    foreach net $misses {
+        set name [$net getName]
+        set driver ""
+        set loads {}
+        set x 0.0
+        set y 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {![dict exists $cells [[$iterm getInst] getName]] || ![dict exists $connections $name]} {
+                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                lassign [$iterm getAvgXY] found lx ly
+                set x [expr {$x + $lx}]
+                set y [expr {$y + $ly}]
+            }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        set inst [$driver getInst]
+        if {![dict exists $cells [$inst getName]] && ![string match eco1_wire* [$inst getName]]} {
+            set larger [largest_fastest [[$inst getMaster] getName]]
+            if {$larger ne "" && $larger ne [[$inst getMaster] getName]} {
+                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+                incr resized_new
+                continue
+            }
+        }
+        if {[dict exists $buffered $name] || [string match eco1_wire* [$inst getName]]} {
+            set location [list [expr {$x / [llength $loads] / $dbu}] [expr {$y / [llength $loads] / $dbu}]]
+            incr second_buffers
+        } else {
+            lassign [$driver getAvgXY] found dx dy
+            set location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]]
+        }
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets $name] -load_pins $loads \
+            -location $location -buffer_name eco1_wire_$wire_buffers -net_name eco1_wire_net_$wire_buffers
+        dict set buffered $name 1
+        incr wire_buffers
+    }
+    detailed_placement
+    global_route -end_incremental
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus [lindex [dict get $cells $name] 2]
+    }
+}
+check_placement -verbose
+puts "eco: $resized_new new cells resized, $wire_buffers buffers on new nets, $second_buffers of them at the loads"
+set new_names {}
+foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]]} { lappend new_names [$inst getName] }
+}
 write_db $eco/place.odb
 
 # record of the change
