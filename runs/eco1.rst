@@ -192,6 +192,37 @@ of completion and ``make`` routes it again. The placement stage was then run
 once more with the committed script, to write the ECO's record
 (build/eco1/changes.json) that the frozen table is built from.
 
+Repair on global-route estimates
+--------------------------------
+
+The placement stage of commit b8e42b9 adds that repair: after the
+incremental global route, each round writes the database, times it on
+global-route estimates in a process of its own (eco/electrical.tcl with
+``ELECTRICAL_PARASITICS=global_routing``) and repairs the changed nets over
+220 ps as before, a net already buffered taking a second buffer at the middle
+of its new loads; the changed nets are then routed globally again. Run in a
+scratch checkout on the same inputs (not yet detailed-routed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement stage
+     - rounds on global-route estimates
+     - cells added
+     - pins over 320 ps and 220 ps on global-route estimates (eco/slew_estimate.tcl)
+   * - route 3 (commit 23cc8e1)
+     - none
+     - 1,168
+     - 301 and 1,021
+   * - commit b8e42b9
+     - 251 changed nets, then 27; 135 cells resized and 152 buffers in all, 7
+       of them at the loads
+     - 1,308
+     - 1 and 343
+
+The 1,308 cells added are over the ECO's goal of 1,203 (the patch's 1,094
+synthesised cells and a tenth for repair).
+
 Final database
 --------------
 
