@@ -223,6 +223,23 @@ scratch checkout on the same inputs (not yet detailed-routed):
 The 1,308 cells added are over the ECO's goal of 1,203 (the patch's 1,094
 synthesised cells and a tenth for repair).
 
+Its detailed route (route 4, eco/route.tcl in the same scratch checkout, 8
+threads, about 40 minutes) ended with no router violation and no DRT-1231,
+and with the extracted parasitics the route stage's session (SS and FF)
+reports no pin over its slew, capacitance or fanout limit (route 3: 313
+over the slew limit), setup +161.6 ps (xclk) and +138.8 ps (cfg_clk) at SS
+and hold +8.1 ps at FF::
+
+    slow    xclk     setup wns    161.6 ps  tns        0.0 ps  failing endpoints 0
+    slow    cfg_clk  setup wns    138.8 ps  tns        0.0 ps  failing endpoints 0
+    fast    xclk     hold  wns      8.1 ps  tns        0.0 ps  failing endpoints 0
+    fast    cfg_clk  hold  wns     10.1 ps  tns        0.0 ps  failing endpoints 0
+    router violations 0
+
+Route 4 has not been through the two-mode hold stage, fill, GDS, sign-off or
+the project's checks, and the cell bound of the ECO's goals is missed by 105
+cells: it is the base of the next ECO run, not a result.
+
 Final database
 --------------
 
@@ -332,7 +349,7 @@ Not run or not done
 - ``make signoff`` from a clean checkout: release 1.2 was not rebuilt first,
   and the ECO's stages from the route on were not run by ``make`` (see
   above); the two-mode hold stage did not run on route 3's database.
-- The slew and capacitance misses are not fixed (three routed placements,
-  the second and third with repair, missed them).
+- The slew and capacitance misses stand in the signed-off sense: route 4,
+  whose detailed route shows none, was not finished and signed off.
 - The ECO's frozen wires: the detailed router moved 854 wires of the
   release's nets, which are listed, not held.

@@ -252,3 +252,14 @@ taps. A dash means that the run did not reach the stage that gives the figure.
      - 52,148
      - 7,094.6
      - ECO 1 (section Routing and what failed)
+   * - ECO 1 route 4
+     - b8e42b9
+     - ECO placement with repair on global-route estimates, detailed route (scratch checkout)
+     - +161.6
+     - 0
+     - +8.1
+     - \-
+     - 0
+     - \-
+     - \-
+     - ECO 1 (section Repair on global-route estimates)

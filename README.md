@@ -149,7 +149,11 @@ runs/eco1.rst), and the record of the ECO's sign-off run, which was not
 recorded while it is not signed off. The frozen check, which failed in that
 run on an except list written from another placement run's record, passes on
 the same database with the list that the committed scripts write
-(build/signoff/eco1_frozen). The ECO's own scripts are committed and `make
+(build/signoff/eco1_frozen). The placement stage of commit b8e42b9 repairs
+the new nets on global-route estimates as well; its detailed route (route 4,
+in a scratch checkout) shows no slew, capacitance or fanout miss with
+extracted parasitics, but adds 1,308 cells against the ECO's goal of 1,203
+and has not been finished or signed off. The ECO's own scripts are committed and `make
 signoff` runs both configurations, but it has not been run end to end: the
 ECO's database was finished by hand after its route stage was stopped
 without a record of completion, and release 1.2 was not rebuilt from a clean
