@@ -34,13 +34,14 @@ eco1-synth: $(ECO1_NETLIST)
 eco1-cases:
 	python3 model/make_cases.py --revision 1 --out tests/cases/eco1
 
-# the registers whose next state changes, and their fan-in cones in the new netlist
+# the registers whose next state changes, and their fan-in cones in the new netlist, cut where
+# the released final netlist already carries a net proved equal
 LIBERTY_SS := $(sort $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
 	$(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,L R SL,$(group)_$(vt)VT_SS_nldm_2*.lib.gz)) \
 	$(foreach vt,L R SL,SEQ_$(vt)VT_SS_nldm_*.lib))))
-$(ECO1)/cones.json: eco/cones.py $(NETLIST) $(ECO1_NETLIST) FORCE
-	@scripts/stage.sh eco1_cones $@ "python3 eco/cones.py $(NETLIST) $(ECO1_NETLIST) $@ $(LIBERTY_SS)" \
-		eco/cones.py $(NETLIST) $(ECO1_NETLIST)
+$(ECO1)/cones.json: eco/cones.py $(NETLIST) $(ECO1_NETLIST) build/flow/final.odb FORCE
+	@scripts/stage.sh eco1_cones $@ "python3 eco/cones.py $(NETLIST) $(ECO1_NETLIST) build/flow/final.v $@ $(LIBERTY_SS)" \
+		eco/cones.py $(NETLIST) $(ECO1_NETLIST) build/flow/final.v
 
 # the cones in release 1.2's final database: placed, clocked, stitched, repaired, routed globally
 ECO1_TCL := eco/setup.tcl $(STAGE_TCL)

@@ -1,7 +1,7 @@
 """Finds the registers whose next state differs between two synthesised netlists of the block and
 writes the fan-in cones of the new netlist that feed them, for the ECO import.
 
-python3 eco/cones.py OLD.v NEW.v OUT.json LIBERTY...
+python3 eco/cones.py OLD.v NEW.v DATABASE.v OUT.json LIBERTY...
 
 Registers, memory pins and ports are matched by name. Each endpoint (a register or memory input,
 a clock gate's enable, an output port) is compared by simulating both netlists on the same random
@@ -9,6 +9,10 @@ values at the matched sources, in words of 8192 patterns at several densities of
 endpoint that differs, or exists only in the new netlist, takes its cone from the new netlist.
 Random simulation can miss a difference, so the equivalence proof of sign-off on the ECO's final
 netlist is the check of this selection.
+
+A cone stops at any of its nets that the database's netlist (DATABASE.v, the released final
+netlist) already carries: candidates come from equal values in the same random simulation, and
+each net taken is proved equal by the solver before it is used.
 """
 import ast
 import gzip
@@ -123,6 +127,11 @@ def netlist(path):
             if declaration.group(1) != "wire":
                 directions[name] = declaration.group(1)
             continue
+        alias = re.match(r"assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)$", statement)
+        if alias:
+            target, value = alias.group(1).lstrip("\\"), alias.group(2).lstrip("\\")
+            instances[f"assign {target}"] = ("assign", {"A": [value], "Y": [target]})
+            continue
         instance = re.match(r"(\w+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
         if not instance:
             raise ValueError(f"{path}: unparsed statement '{statement[:120]}'")
@@ -146,13 +155,13 @@ class Design:
             taken = set(renamed.values())
             self.instances = {renamed[name] if name in renamed else (f"{name}new" if name in taken else name): value
                               for name, value in self.instances.items()}
-        self.cells = cells
+        self.cells = dict(cells, assign={"outputs": {"Y": "A"}, "inputs": ["A"], "sequential": False})
         self.driver = {}
         self.loads = {}
         self.sources = {}
         self.endpoints = {}
         for name, (master, pins) in self.instances.items():
-            cell = cells.get(master)
+            cell = self.cells.get(master)
             for pin, bits in pins.items():
                 for index, net in enumerate(bits):
                     pin_bit = pin if len(bits) == 1 else f"{pin}[{len(bits) - 1 - index}]"
@@ -225,11 +234,11 @@ class Design:
         chosen = self.endpoints if endpoints is None else {endpoint: self.endpoints[endpoint] for endpoint in endpoints}
         return {endpoint: value(net) for endpoint, net in chosen.items()}
 
-    def cone(self, net, cells):
+    def cone(self, net, cells, stops=()):
         stack = [net]
         while stack:
             current = stack.pop()
-            if current in self.sources or current.startswith("1'b"):
+            if current in self.sources or current.startswith("1'b") or current in stops:
                 continue
             name, pin = self.driver[current]
             if name in cells:
@@ -395,9 +404,91 @@ def prove(old, new, endpoints):
     return {endpoint for endpoint, answer in zip(endpoints, answers) if answer != "unsat"}
 
 
+def solve(lines, count):
+    result = subprocess.run(["z3", "-in", "-T:1800"], input="\n".join(lines), capture_output=True, text=True)
+    answers = result.stdout.splitlines()
+    if any(answer not in ("sat", "unsat") for answer in answers):
+        sys.exit(f"cones: z3 answered {sorted(set(answers) - {'sat', 'unsat'})[:3]}")
+    if len(answers) != count:
+        sys.exit(f"cones: z3 gave {len(answers)} answers for {count} checks: {result.stderr[:400]}")
+    return answers
+
+
+BUFFER = re.compile(r"^(BUF|HB)")
+
+
+def reuse(database, new, cone, roots):
+    """new cone net -> database net proved equal, for the nets at which the cones can stop"""
+    outputs = set()
+    for name in cone:
+        master, pins = new.instances[name]
+        for pin in new.cells[master]["outputs"]:
+            outputs.update(pins.get(pin, []))
+    logic = [net for net, (name, pin) in database.driver.items()
+             if net not in database.sources and database.instances[name][0] in database.cells]
+    keys = sorted(set(database.sources.values()) | set(new.sources.values()))
+    signatures = {}
+    for round_index, density in enumerate(DENSITIES):
+        words = {key: random_word(key, round_index, density) for key in keys}
+        for design, nets, tag in ((database, logic, "d"), (new, sorted(outputs), "n")):
+            endpoints = design.endpoints
+            design.endpoints = {net: net for net in nets}
+            values = design.simulate({net: words[key] for net, key in design.sources.items()})
+            design.endpoints = endpoints
+            for net, value in values.items():
+                signatures[(tag, net)] = signatures.get((tag, net), ()) + (value,)
+    # logic outputs before buffer outputs, then by name
+    groups = {}
+    for net in sorted(logic, key=lambda net: (bool(BUFFER.match(database.instances[database.driver[net][0]][0])), net)):
+        groups.setdefault(signatures[("d", net)], []).append(net)
+    candidates = {net: groups.get(signatures[("n", net)], [])[:8] for net in outputs}
+    print(f"cones: {sum(1 for value in candidates.values() if value)} of {len(outputs)} cone nets have equal "
+          f"values in the database's netlist")
+    rejected = set()
+    while True:
+        chosen = {}
+        stack = list(roots)
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or net in new.sources or net.startswith("1'b"):
+                continue
+            seen.add(net)
+            options = [other for other in candidates.get(net, []) if (net, other) not in rejected]
+            if options:
+                chosen[net] = options
+                continue
+            name, pin = new.driver[net]
+            master, pins = new.instances[name]
+            for input_pin in new.cells[master]["inputs"]:
+                stack.extend(pins.get(input_pin, []))
+        definitions = {}
+        sources = set()
+        pairs = [(net, other) for net, options in sorted(chosen.items()) for other in options]
+        new_term = smt_cone(new, "n", [net for net, _ in pairs], definitions, sources)
+        database_term = smt_cone(database, "d", [other for _, other in pairs], definitions, sources)
+        checks = [f"(push) (assert (not (= {new_term(net)} {database_term(other)}))) (check-sat) (pop)"
+                  for net, other in pairs]
+        lines = [f"(declare-const {symbol} Bool)" for symbol in sorted(sources)]
+        answers = solve(lines + list(definitions.values()) + checks, len(pairs))
+        proved = {}
+        for (net, other), answer in zip(pairs, answers):
+            if answer == "unsat":
+                proved.setdefault(net, other)
+            else:
+                rejected.add((net, other))
+        failed = [net for net in chosen if net not in proved]
+        print(f"cones: {len(chosen)} nets at the cones' edge, {len(proved)} proved equal to a database net, "
+              f"{len(failed)} not")
+        if not failed:
+            return proved
+        for net in failed:
+            candidates[net] = []
+
+
 def main():
-    old_path, new_path, out_path = sys.argv[1:4]
-    cells = liberty_cells(sys.argv[4:])
+    old_path, new_path, database_path, out_path = sys.argv[1:5]
+    cells = liberty_cells(sys.argv[5:])
     old = Design(old_path, cells)
 
     # Registers that synthesis names by number (single-bit copies of one register, kept apart)
@@ -452,9 +543,15 @@ def main():
         if endpoint.startswith("port/"):
             sys.exit(f"cones: output port {endpoint} changes; the import handles register inputs only")
 
+    full = set()
+    for endpoint in changed:
+        new.cone(new.endpoints[endpoint], full)
+    database = Design(database_path, cells)
+    reused = reuse(database, new, full, [new.endpoints[endpoint] for endpoint in changed])
     cone = set()
     for endpoint in changed:
-        new.cone(new.endpoints[endpoint], cone)
+        new.cone(new.endpoints[endpoint], cone, reused)
+    print(f"cones: {len(full)} cells in the full cones, {len(cone)} after {len(reused)} nets of the database are taken")
     registers = sorted({endpoint.split("/")[0] for endpoint in added})
     nets = set()
     for name in cone:
@@ -470,6 +567,8 @@ def main():
             source = new.sources[net]
             boundary[net] = {"kind": "port" if source.startswith("port/") else "pin", "name": source.split("/", 1)[1]
                              if source.startswith("port/") else source}
+        elif net in reused:
+            boundary[net] = {"kind": "net", "name": reused[net]}
     report = {
         "changed": [{"endpoint": endpoint, "net": new.endpoints[endpoint]} for endpoint in changed],
         "new_registers": [{"name": name, "master": new.instances[name][0],

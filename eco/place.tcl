@@ -74,6 +74,12 @@ dict for {net source} [dict get $patch boundary] {
             if {$bterm eq "NULL"} { error "eco: no port [dict get $source name]" }
             dict set nets $net [$bterm getNet]
         }
+        net {
+            set database_net [$block findNet [escaped [dict get $source name]]]
+            if {$database_net eq "NULL"} { set database_net [$block findNet [dict get $source name]] }
+            if {$database_net eq "NULL"} { error "eco: no net [dict get $source name] in the database" }
+            dict set nets $net $database_net
+        }
         default { error "eco: constant $net at the cones' edge" }
     }
 }
