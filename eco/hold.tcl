@@ -59,7 +59,9 @@ set_dont_use [get_lib_cells $hold_cells]
 foreach inst [$block getInsts] {
     if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
+set_placement_padding -masters HB1xp67_ASAP7_75t_R -left 1 -right 1
 detailed_placement
+set_placement_padding -masters HB1xp67_ASAP7_75t_R -left 0 -right 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "LOCKED"} {
@@ -74,6 +76,29 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+
+# A new cell changes the pin access of the cells beside it, and the router then stops with
+# DRT-1231 on their routed pins, so the signal nets of cells within a micron lose their wires too.
+set margin [expr {$dbu}]
+set neighbours {}
+foreach inst [$block getInsts] {
+    if {![string match eco1_hold_route_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
+        if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend neighbours [$net getName]
+            }
+        }
+    }
+}
+puts "eco: [llength $neighbours] nets beside the delay cells routed again: [lsort $neighbours]"
 global_route -end_incremental
 detailed_route -output_drc $report.drc.rpt -verbose 1
 if {![design_is_routed]} { error "the hold repair's route left nets open" }
