@@ -172,17 +172,24 @@ build/flow/reports/final.png: scripts/layout_image.py build/flow/final.odb FORCE
 handoff: views gds
 
 # sign-off, then the project's own checks on the final database, for release 1.2 and for the
-# ECO built on it
+# ECO built on it; with make -j2 the ECO is built while release 1.2 is signed off
 # The clock-net layer report lists nets over the plan's bound on M1 to M3; it is a report of
 # the router's layer choice and does not set the status.
 CLOCK_LAYERS_NOTE := clock-layers: clock nets over the plan's bound on M1 to M3 (a report; it does not set the status)
-signoff: handoff eco1-handoff
+.PHONY: signoff signoff-release signoff-eco1
+signoff: signoff-release signoff-eco1
+
+signoff-release: handoff
 	status=0; \
 	signoff run signoff/xbar.toml -j $(THREADS) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k CHECKS_DB=build/flow/final.odb CHECKS_SPEF=build/flow/final.spef \
 		SCAN_DB=build/flow/final.odb FOUR_STATE_NETLIST=build/flow/final.v \
 		check-cells check-clocks check-four-state check-scan check-views formal || status=1; \
 	$(MAKE) --no-print-directory clock-layers CLOCK_LAYERS_DB=build/flow/final.odb || echo "$(CLOCK_LAYERS_NOTE)"; \
+	exit $$status
+
+signoff-eco1: eco1-handoff
+	status=0; \
 	signoff run signoff/xbar_eco1.toml -j $(THREADS) --record --out build/signoff/eco1 || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO1_CHECKS) \
 		check-cells check-clocks check-four-state check-scan check-views formal || status=1; \
