@@ -83,3 +83,8 @@ eco1-handoff: $(ECO1)/final.gds
 eco1-frozen: $(ECO1)/final.gds
 	python3 eco/wire_changes.py build/flow/final.def $(ECO1)/final.def $(ECO1)/wires_changed.txt
 	python3 eco/frozen_except.py $(ECO1) build/flow/scan_chains.json signoff/xbar_eco1.toml $(ECO1)/wires_changed.txt
+
+# layout picture of the ECO's final database (runs/eco1_final.png is a copy)
+$(ECO1)/reports/final.png: scripts/layout_image.py $(ECO1)/final.odb FORCE
+	@scripts/stage.sh eco1_image $@ "$(PYTHON_EXE) scripts/layout_image.py $(ECO1)/final.def $@ $(KIT_LEFS)" \
+		$(filter-out FORCE,$^) $(ECO1)/final.def

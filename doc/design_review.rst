@@ -7,7 +7,8 @@ pin, timing, clock and power budgets. Each row below is a fault that such a
 case showed, with its severity, the change made to the plan, and the testbench
 run or flow run that covers it. Rows R13 to R16 came from a second reading of
 the changed plan. Rows R17 and R18 are changes made after the RTL existed,
-checked the same way. Testbench runs are named by their plusargs.
+checked the same way, and rows R21 to R24 came from the review of release
+1.2 before ECO 1. Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +231,41 @@ checked the same way. Testbench runs are named by their plusargs.
        the Integration notes, with 2 um M8 and M9 straps centred on it.
      - The ir check on the rebuilt database (run record "Closure of the
        sign-off misses").
+   * - R21
+     - The Liberty model's clock-to-output is the late arrival only; at FF it
+       exceeds the early arrival by up to 35 ps, so a chip top that times
+       hold from it is optimistic on every output path.
+     - high
+     - An early model for each corner (``xbar_<corner>_early.lib``) whose
+       clock-to-output arcs follow the earliest path; the Integration notes
+       say which model the chip reads for which check.
+     - ``make check-views-early`` against the block's own minimum-path STA
+       with SPEF at SS, TT and FF, and its failure on
+       tests/cases/bad_views_early.lib; run on release 1.2 and release 1.3.
+   * - R22
+     - Release 1.2's ECO stage lists fast-corner hold in mode func only, so a
+       hold miss that only mode shift has is left to sign-off.
+     - medium
+     - ECO 1's hold stage times func and shift at FF, each alone in a
+       process of its own. Release 1.2's stage stays frozen, and its release
+       note keeps the limit.
+     - The eco1_hold stage of release 1.3 (run record "ECO 1", section
+       Routing and the hold stage): one endpoint under 3 ps found and
+       repaired; sign-off slack in both modes.
+   * - R23
+     - Nothing checks that clock nets stay on the layers the tree was built
+       for, since the layer assignment is the router's.
+     - medium
+     - A report of each clock net's length per layer on the routed, clock
+       ECO and final databases, held to the Plan's bound on M1 to M3.
+     - ``make clock-layers`` (run record "Clock net layers") on release 1.2
+       and release 1.3, and its failure on a bad input; one trunk is over by
+       0.69 um in both and stands on the pending list.
+   * - R24
+     - Release 1.2's figures came from a working checkout, not a fresh
+       clone.
+     - low
+     - Release 1.3's run from a clean clone rebuilds release 1.2 first.
+     - The clean clone of commit b02bbeb (release note, section Clean
+       checkout): final DEF and netlist byte-identical to run 5's, SIGNOFF
+       PASS, runs/signoff.csv unchanged.

@@ -15,10 +15,13 @@ rebuilt every stage and ran on a database built with the flow scripts of
 commit 29cf56c (see the release note). Sign-off figures come from ``signoff run signoff/xbar.toml`` on
 its final database, which gives SIGNOFF PASS, and clock figures from the
 project's clock check (``make check-clocks``) on the same database with its
-SPEF at SS. Every target is met, and the sign-off pending list is empty.
+SPEF at SS. Every target is met, and the sign-off pending list holds no
+sign-off item. Release 1.3 (release 1.2 with ECO 1) keeps these figures
+except where section Views of release 1.3 says otherwise.
 The pins (all but ``scan_out[0]``, 1.4 um further west in releases 1.0 to
 1.2) and the scan chain lengths are those of run 2, the run before the
-closure work; the stages that place them are unchanged since.
+closure work; the stages that place them are unchanged since. In release 1.3
+scan chain 4 has 536 flops (520 before); chain 13 stays the longest with 610.
 
 Hand-off views
 --------------
@@ -59,15 +62,16 @@ Hand-off views
 Each view is checked against the layout or the block's own timing by ``make
 check-views`` (run record "Hand-off views").
 
-Views of ECO 1
---------------
+Views of release 1.3
+--------------------
 
-ECO 1 (``SWAP_COUNT`` and ``INFO.REVISION``) is not signed off, and its
-views are for trial integration only. ``make eco1-handoff`` writes them to
-build/eco1/views from the ECO's final database. Against release 1.2's views
-(eco/compare_views.py on the views of ECO 1's route 3):
+Release 1.3 is release 1.2 with ECO 1 (``SWAP_COUNT`` and
+``INFO.REVISION``). ``make eco1-handoff`` writes its views to build/eco1/views
+from the ECO's final database, and ``make signoff-eco1`` checks them as
+release 1.2's are checked. Against release 1.2's views (eco/compare_views.py
+on the views of route 5):
 
-.. list-table:: ECO 1 against release 1.2
+.. list-table:: Release 1.3 against release 1.2
    :header-rows: 1
    :widths: 20 80
 
@@ -76,19 +80,24 @@ build/eco1/views from the ECO's final database. Against release 1.2's views
    * - LEF
      - none: the same pins, straps and obstructions
    * - netlist
-     - the same ports; 1,168 cells added (the 16 ``SWAP_COUNT`` registers
-       ``u_control.u_registers.swap_count[15:0]``, their cones and the read
-       multiplexer's bits 15:0) and 699 removed
+     - the same ports; 429 cells added (the 16 ``SWAP_COUNT`` registers
+       ``u_control.u_registers.swap_count[15:0]``, 333 cells of their cones
+       and of the read multiplexer's bits 15:0, 14 buffers, 66 delay cells)
+       and 210 removed
    * - SDC
-     - the reference pins of the port budgets (the flop at each clock's mean
-       arrival) are other flops; every budget is the same
+     - the reference pin of the xclk port budgets (the flop at the clock's
+       mean arrival) is another flop in each mode; every budget is the same
    * - Liberty
-     - the same pins and arcs; at SS 1,149 pins have a table that moved by over
-       0.5 ps, most of them by the xclk insertion, whose mean is 3.1 ps later,
-       and the most ``axi_rdata[15]``, whose clock-to-output is up to 27.4 ps
-       later (17.3 ps at TT, 12.1 ps at FF)
+     - the same pins and arcs; at SS 55 pins have a table that moved by over
+       0.5 ps (40 at FF), most of them AXI4-Lite pins, and the most
+       ``axi_rdata[15]``, whose clock-to-output is up to 29.6 ps later at SS
+       (18.3 ps at TT, 12.7 ps at FF); the early models move alike
    * - SPEF
-     - the changed and rerouted nets (2,699 nets whose wires differ)
+     - the changed and rerouted nets (997 nets whose wires differ)
+
+The new register is read by software at 0x024; no pin and no port timing
+budget changes, so a chip top that integrated release 1.2 takes release 1.3
+with its new GDS, netlist, parasitics and models.
 
 Timing models
 -------------

@@ -1,7 +1,137 @@
-Release 1.2
-===========
+Releases
+========
 
-Release 1.2 of ``xbar`` is the block as it is handed to chip integration:
+Release 1.3
+-----------
+
+Release 1.3 of ``xbar`` is release 1.2 with ECO 1: the read-only register
+``SWAP_COUNT`` at 0x024 and the field ``INFO.REVISION``, which reads 1
+(doc/interface.rst). The ECO is made on release 1.2's final routed database by
+the ECO scripts of commit b02bbeb (eco/, eco.mk), so the placement, the clock
+trees, the skew schedule and the views of release 1.2 change only where the
+new logic lands (runs/eco1.rst). The block is signed off with every target
+met: ``signoff run signoff/xbar_eco1.toml`` on the ECO's final database gives
+SIGNOFF PASS, with the same limits as release 1.2, the frozen table against
+release 1.2 and the ECO's own goals, and every project check passes on that
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - GDS with the kit's cell layouts (the memory stand-ins have none)
+     - build/eco1/final.gds
+   * - LEF abstract, scan-inserted netlist
+     - build/eco1/views/xbar.lef, xbar.v
+   * - SPEF, late and early Liberty models at SS, TT and FF
+     - build/eco1/views/xbar_SS.spef ..., xbar_SS.lib, xbar_SS_early.lib ...
+   * - chip-top SDC for ``func`` and ``shift``
+     - build/eco1/views/xbar_func.sdc, xbar_shift.sdc
+   * - what changed in each view against release 1.2
+     - Integration notes, section Views of release 1.3
+   * - skew schedule with achieved offsets
+     - runs/schedule.rst
+   * - sign-off figures
+     - runs/signoff.csv (rows ``xbar_eco1``)
+
+The figures come from route 5 of ECO 1: ``make signoff-eco1`` in the
+working checkout with the scripts of commit b02bbeb, on release 1.2's final
+database (run 5's), which ``make`` takes over with every stage's inputs
+unchanged. Sign-off ran with ``--record`` and wrote the ``xbar_eco1`` rows of
+runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit or goal
+     - release 1.3
+     - release 1.2 (run 5)
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 28 checks
+   * - setup at SS, hold at FF, both modes
+     - 0 ps
+     - +167.7 ps, +10.0 ps
+     - +167.0 ps, +9.9 ps
+   * - xclk insertion, skew (unscheduled flops)
+     - 350 ps, 80 ps
+     - 298.2 ps, 48.9 ps
+     - 297.4 ps, 48.2 ps
+   * - cfg_clk insertion
+     - 420 ps
+     - 339.3 ps
+     - 339.2 ps
+   * - memory clock offsets
+     - -60 ps within 15 ps
+     - -65.2 to -53.5 ps
+     - -65.1 to -53.4 ps
+   * - signal slew
+     - 320 ps
+     - 315.5 ps
+     - 315.5 ps
+   * - static IR drop, VSS and VDD
+     - 3%
+     - 1.67%, 1.19%
+     - 1.67%, 1.19%
+   * - hold buffers, SLVT share
+     - 8% of cell area, 32% of cells
+     - 3.50%, 8.34%
+     - 3.50%, 8.17%
+   * - cells added, removed, resized, moved
+     - 1,203, 1,094, 0, 0 (the ECO's goals)
+     - 429, 210, 0, 0
+     - none
+   * - placed cells, power at TT (memory power assumed)
+     - about 48,000, none
+     - 51,898, 111.1 mW (estimate)
+     - 51,679, 111.0 mW (estimate)
+   * - DRC, LVS, routing, equivalence
+     - clean
+     - clean
+     - clean
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+A clean clone of commit b02bbeb with an empty build folder ran ``make -k -j2
+signoff`` on 8 threads, after ``make handoff`` had built release 1.2's
+stages in the same clone (the same commit's release scripts; the clone was
+made at 84f2f84, whose release scripts and inputs are the same, and moved to
+b02bbeb before ``make signoff``). Release 1.2's final DEF and netlist came out
+byte-identical to run 5's, its parasitics differ only in the date line,
+sign-off gave SIGNOFF PASS with 27 checks (the lock check compares against a
+folder outside the project and was not applicable there) and left
+runs/signoff.csv unchanged byte for byte, and every project check passed
+with run 5's figures. The ECO's cones and placement database in that clone
+are byte-identical to the working checkout's.
+
+Known limits
+~~~~~~~~~~~~
+
+- The memory stand-ins have typical-only timing and assumed power, so every
+  figure that rests on them is an estimate, as in release 1.2.
+- Sign-off's DRC deck samples the die, as it does for release 1.2.
+- The ECO's changed registers are found by random simulation and a solver
+  proof of every ``u_control`` endpoint, and its cones stop at released nets
+  that the solver proves equal; sign-off's equivalence check of the final
+  netlist against the patched RTL is the check of both.
+- 997 nets have wires that differ from release 1.2's: 684 that the ECO
+  routed again, the nets that the hold stage routed again, and neighbours
+  that the detailed router moved. The frozen table lists them by name
+  rather than holding their wires.
+- The clock trunk ``clknet_4_11_0_xclk_regs`` keeps its 5.69 um on M1 to M3
+  against the plan's 5.00 um (release 1.2's, frozen).
+- The ECO's hold stage adds its delay cells by a full-block detailed route,
+  30 minutes for one cell in this run.
+
+Release 1.2
+-----------
+
+
+Release 1.2 of ``xbar`` is the block on which release 1.3 is built:
 the frozen RTL of commit 3f723f7 (12 middle switches), the constraints for
 modes ``func`` and ``shift``, and the flow scripts of commit 29cf56c, from
 which ``make signoff`` builds the routed database, the GDS and the hand-off
@@ -16,7 +146,7 @@ latest unscheduled flop) and the offsets of deskew memories 2 and 5. Release
 1.1 ps on one endpoint at FF and the clock slew limit on one flop.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +173,7 @@ Contents
      - runs/signoff.csv
 
 Figures
--------
+~~~~~~~
 
 The figures come from run 5 in runs/: ``make signoff`` in the working
 checkout, with an empty build folder, rebuilt every stage from synthesis on 8
@@ -54,10 +184,10 @@ stage reads; the clock ECO and every later stage ran under 29cf56c. Every
 stage is rebuilt when the content of its inputs changes, and at the release
 commit ``make build/flow/final.odb build/flow/final.gds`` reports every stage
 from synthesis to the GDS with its inputs unchanged against run 5's records,
-so the committed scripts are those that built the release database. Run 5 was
-not repeated in a fresh clone; an earlier build of ecd0a73's scripts from an
-empty build folder, on a machine since replaced, gave the same figures at the
-tree stage, at global route and after detailed routing.
+so the committed scripts are those that built the release database. A clean
+clone of commit b02bbeb rebuilt release 1.2 from synthesis with an empty
+build folder, and its final DEF and netlist are byte-identical to run 5's
+(section Clean checkout of release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -116,13 +246,14 @@ tree stage, at global route and after detailed routing.
      - clean
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 Nothing is missed and nothing stands on the pending list. The evidence has
 these limits:
 
-- Run 5 was built in the working checkout with an empty build folder, not in
-  a fresh clone of the release commit.
+- Run 5 was built in the working checkout with an empty build folder. A
+  clean clone of commit b02bbeb rebuilt it with the same result (section
+  Clean checkout of release 1.3).
 - The memory stand-ins have typical-only timing and assumed power, so every
   figure that rests on them is an estimate: the memory and total power, the
   IR drop, the planned memory clock offsets and the margins of the paths
@@ -150,7 +281,7 @@ these limits:
 Release 1.1's and 1.0's views and figures are superseded.
 
 Sign-off run again
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The release-1.2 half of ``make signoff`` ran again on run 5's database in the
 working checkout, with the view scripts of commit 424034d: the views (with
@@ -161,8 +292,7 @@ four-state, scan, the views' checks (the early models' check included) and the
 formal proof passed with the figures above.
 
 ECO 1
------
+~~~~~
 
-ECO 1 (``SWAP_COUNT`` and ``INFO.REVISION``), planned as release 1.3, is built
-on this release's final database and is not signed off (runs/eco1.rst). This
-release stays the one to integrate until it is.
+ECO 1 (``SWAP_COUNT`` and ``INFO.REVISION``) is built on this release's final
+database and released as release 1.3 (above).

@@ -136,13 +136,14 @@ Not done: the failing net was not rerouted, because release 1.2 is frozen, and
 its delay was not taken from an extraction. The check was run on the three
 routed databases only.
 
-ECO 1
------
+Release 1.3 (ECO 1)
+-------------------
 
-On ECO 1's final database (build/eco1/final.odb, route 3 in the ECO 1
-record) the same 1,084 clock nets were found. The trunks are unchanged
-(8,007.9 um, the same net over the bound by the same 0.69 um), and the
-leaves have 10,867.8 um, 15.1 um more than in release 1.2, of which 4,752.6 um
-on M1 to M3 (43.7%); no leaf is over its bound. The five leaves that took the
-new registers were routed again, and three other leaves were moved by the
-router.
+On release 1.3's final database (build/eco1/final.odb, route 5 in the ECO 1
+record, ``make signoff-eco1``) the same 1,084 clock nets were found. The
+trunks are unchanged (8,007.9 um, the same net over the bound by the same
+0.69 um), and the leaves have 10,865.2 um, 12.5 um more than in release 1.2,
+of which 4,767.6 um on M1 to M3 (43.9%); no leaf is over its bound (the
+closest has 2.11 um against 3.00 um). The six leaves that took the new
+registers were routed again. Route 3, with the full cones, had 10,867.8 um
+of leaf wire and the same trunk result.

@@ -1,9 +1,10 @@
 ECO 1: SWAP_COUNT and INFO.REVISION
 ===================================
 
-ECO 1, planned as release 1.3, is release 1.2 with one functional change:
-the read-only register ``SWAP_COUNT`` at 0x024 and the field
-``INFO.REVISION`` (doc/interface.rst). It is not signed off (below).
+ECO 1 is release 1.2 with one functional change: the read-only register
+``SWAP_COUNT`` at 0x024 and the field ``INFO.REVISION`` (doc/interface.rst).
+Route 5, built by the scripts of commit b02bbeb, is signed off and is
+release 1.3.
 The change is made on release 1.2's final routed database, so that the
 placement, the clock trees, the skew schedule and the views change only where
 the new logic lands. The RTL and bench changes are the patches eco/rtl.patch
@@ -25,7 +26,8 @@ The ECO stages (eco.mk) run in this order:
      - synthesises the patched RTL with the release's settings
    * - eco1_cones
      - eco/cones.py
-     - finds the registers whose next state changed and writes their fan-in cones
+     - finds the registers whose next state changed and writes their fan-in
+       cones, cut at nets that the released netlist already carries
    * - eco1_place
      - eco/place.tcl
      - takes the cones into release 1.2's final database, sweeps the dead gates,
@@ -86,8 +88,99 @@ check of this selection. The fan-in cones of the 34 endpoints hold 1,078 cells
 of the new netlist and meet the database at 453 nets (register outputs and
 ports).
 
+Most of those cells compute what the released database already computes: the
+address decode, the read enables and most of the read multiplexer's terms.
+eco/cones.py therefore simulates the released final netlist (build/flow/final.v,
+with its buffers and hold cells) on the same random words, takes as
+candidates the database nets whose values equal those of a cone net, logic
+outputs before buffer outputs, and walks the cones back from the changed
+endpoints, stopping at the first net that has a candidate. Every net where a
+cone stops is proved equal to its candidate by z3 over the register outputs
+and ports; a candidate that fails the proof is dropped and the walk is
+repeated. Four walks settled it (98 edge nets with 18 failed proofs, then
+103 with 10, 150 with 3, 147 with none):
+
+::
+
+    cones: 1078 cells in the full cones, 333 after 147 nets of the database are taken
+    cones: 18 endpoints differ, 16 new, 16 new registers, 333 cone cells, 258 boundary nets
+
+The cones then meet the database at 258 nets: 111 register outputs and ports
+and 147 nets of the released logic, which gain loads and are routed again.
+The stage takes 355 s, most of it in the two simulations and the solver.
+
 Import and placement
 --------------------
+
+eco/place.tcl reads release 1.2's final database with its extracted
+parasitics, removes the fill and starts an incremental global route before
+the first change. It creates the 16 new registers as scan flops (SDFHx1, the
+scan twin of the synthesised DFFHQNx1) under their own names and the 333 cone
+cells as ``eco1_cell_*``, joins the cones to the 258 edge nets by name, and
+moves the 18 changed register inputs to the new cones. The old cones lose
+those loads, and every cell whose outputs then reach nothing is removed, and
+its inputs looked at again: 210 cells went (699 with the full cones).
+
+Each new cell starts at the middle of its placed neighbours, six passes over
+the cones, and is legalized with every other cell locked: 353.4 um of
+displacement over the 349 new cells, 9.2 um at most. Each new register takes
+the xclk register-tree leaf whose buffer is nearest (leaves 178 to 183, one
+to six registers each), and the 16 registers join scan chain 4 after
+``u_control.u_registers.parity_error_index[1]``, in nearest-neighbour order.
+The chain grows from 520 to 536 flops; the longest chain is still chain 13
+with 610, so the shift length, the chain count and the scan ports are as in
+release 1.2 (build/eco1/scan_chains.json).
+
+The electrical repair times a copy of the database in a process of its own
+(eco/electrical.tcl), first on placement estimates and then, after the
+incremental global route, on global-route estimates, with the slew limit
+lowered from 320 to 220 ps and the capacitance to 30 fF for the estimate's
+error. A changed net over either limit takes the largest drive (up to x4) of
+its driver's cell in SLVT when the driver is new, else a BUFx4f beside the
+driver for the new loads, or a second one at their middle. Three rounds on
+placement estimates and two on global-route estimates resized 2 new cells
+and added 14 buffers. Hold at the 34 changed register inputs, at the scan
+inputs of the new segment and at the scan and data inputs of the flops on
+the six clock leaves that took new registers, with a margin of 15 ps at FF,
+took 65 HB1xp67 delay cells, 54 of them in front of the read data register
+``axi_rdata[15:0]`` (whose old delay cells went with the old cones). In all,
+428 cells were added (333 cone cells, 16 registers, 14 buffers, 65 delay
+cells) and 684 nets lost their wires. On global-route estimates
+(eco/slew_estimate.tcl, SS) no pin of the placed ECO is over 320 ps and 352
+are over 220 ps, and the stage's two-corner session reads setup +156.8 ps
+(cfg_clk) and +167.4 ps (xclk) at SS and hold +9.9 ps at FF.
+
+Routing and the hold stage
+--------------------------
+
+The detailed route (eco/route.tcl, ``detailed_route`` on the whole block,
+which keeps every wire it finds and routes the nets that lost theirs) took
+2,396 s on 8 threads and ended with no router violation. With the extracted
+parasitics, its session (SS and FF) reports no pin over a slew, capacitance or
+fanout limit, setup +151.5 ps (cfg_clk) and +166.9 ps (xclk) at SS and hold
++10.0 ps at FF.
+
+The hold stage times modes func and shift at FF, each alone in a process of
+its own, and found one endpoint under its 3 ps margin,
+``u_control.u_registers.start_context[7]/D`` at 0.2 ps, which took one delay
+cell. Its first detailed route stopped with DRT-1231::
+
+    [ERROR DRT-1231] Pin u_control.u_sequencer.active_context\[4\]$_SDFFE_PP0P_/SE does not have access point
+
+The new cell had been legalized against that flop, which changes the pin
+access of its routed scan-enable pin. The stage now keeps a free site on each
+side of its delay cells while they are legalized, and routes again the
+signal nets of every cell within 1 um of them (26 nets), so that their pins
+get new access points. The route then ended with no violation (1,800 s for
+the stage) and setup +151.9 ps (cfg_clk), +167.8 ps (xclk), hold +10.0 ps at
+FF in the two-corner session.
+
+Earlier placements
+------------------
+
+The placements below imported the full cones (1,078 cells) and were the
+work that led to the cut cones above. They are kept as the record of what
+failed.
 
 eco/place.tcl reads release 1.2's final database with its extracted
 parasitics, removes the fill and starts an incremental global route before
@@ -123,9 +216,6 @@ at FF, took 62 HB1xp67 delay cells, 9 of them on the scan inputs of release
 flops. In all, 1,168 cells were added (1,078 cone cells, 16 registers, 12
 buffers, 62 delay cells) and 1,845 nets lost their wires and were routed
 again.
-
-Routing and what failed
------------------------
 
 Each detailed route of the ECO took 32 to 33 minutes on 8 threads and ended
 with no router violation (eco/route.tcl, ``detailed_route`` on the whole
@@ -192,6 +282,14 @@ of completion and ``make`` routes it again. The placement stage was then run
 once more with the committed script, to write the ECO's record
 (build/eco1/changes.json) that the frozen table is built from.
 
+Route 3's database was finished by hand (eco/finish.tcl and the GDS command,
+without the two-mode hold stage) and signed off without ``--record``: SIGNOFF
+FAIL with 27 checks passing. Electrical failed with 313 pins over 320 ps at
+SS (the worst 639.7 ps at ``u_control.u_context_buffer.g_word[14].word[0]/SI``)
+and one pin at 48.1 fF against 46.1 fF; frozen failed on an except list from
+another placement run; setup was +156.6 ps and hold +8.0 ps, with 1,168
+cells added and 699 removed.
+
 Repair on global-route estimates
 --------------------------------
 
@@ -236,48 +334,44 @@ and hold +8.1 ps at FF::
     fast    cfg_clk  hold  wns     10.1 ps  tns        0.0 ps  failing endpoints 0
     router violations 0
 
-Route 4 has not been through the two-mode hold stage, fill, GDS, sign-off or
-the project's checks, and the cell bound of the ECO's goals is missed by 105
-cells: it is the base of the next ECO run, not a result.
+Route 4 was not taken further: the cell bound of the ECO's goals is missed
+by 105 cells. Most of the 1,078 imported cells recomputed nets that the
+released database already had, which led to the cut cones of route 5
+(section Patch).
 
 Final database
 --------------
 
-The database of route 3 was finished by eco/finish.tcl (fill, final
-database, DEF, netlist, extraction) and its GDS written by the command of
-eco.mk, both run by hand, because the route stage is not recorded as done.
-The two-mode hold stage was left out; on the route's database it had listed
-one endpoint under 3 ps, ``u_control.u_registers.start_context[7]/D`` at
--1.66 ps in mode ``shift`` at FF alone (route 2), which sign-off's slack check
-did not find on route 3. The project's checks on the ECO's final database
-(build/checks/eco1):
+eco/finish.tcl fills the routed database of the hold stage and writes the
+final database, DEF, netlist and parasitics (289 s), and the GDS follows
+(18 s). The project's checks on it (``make signoff-eco1``, build/checks/eco1):
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - ECO 1 (route 3)
+     - release 1.3 (route 5)
      - release 1.2 (run 5)
    * - xclk insertion, latest unscheduled flop and mean
-     - 300.2 ps, 286.0 ps
+     - 298.2 ps, 283.0 ps
      - 297.4 ps, 282.9 ps
    * - skew among the unscheduled xclk flops
-     - 48.2 ps (6,770 flops)
+     - 48.9 ps (6,770 flops)
      - 48.2 ps (6,754 flops)
    * - cfg_clk insertion
-     - 341.0 ps
+     - 339.3 ps
      - 339.2 ps
    * - deskew and context memory offsets (plan -60 within 15 ps)
-     - -64.8 to -57.2 ps, -64.4 to -49.7 ps
+     - -63.5 to -60.1 ps, -65.2 to -53.5 ps
      - -63.5 to -60.0 ps, -65.1 to -53.4 ps
    * - hold buffers, SLVT share
-     - 3.49%, 8.58% (52,148 cells)
+     - 3.50%, 8.34% (51,898 cells)
      - 3.50%, 8.17% (51,679 cells)
    * - scan shift, 16 chains
      - pass (chain 4 536 flops)
      - pass
    * - four-state on the RTL and the final netlist
-     - pass, pass
+     - pass, pass (``INFO`` reads 0x010c)
      - pass, pass
    * - formal proof of the slave's surviving mutant, on the patched copy
      - pass, and its bad twin fails
@@ -286,70 +380,65 @@ did not find on route 3. The project's checks on the ECO's final database
        models at SS, TT and FF, SDC for both modes)
      - every check passes (build/eco1/views/checks)
      - pass
-   * - clock nets on M1 to M3 (plan's bound)
-     - one trunk over, as in the release; leaves 15 um longer
+   * - clock nets on M1 to M3 (plan's bound, a report)
+     - one trunk over, as in the release; leaves 12.5 um longer
      - ``clknet_4_11_0_xclk_regs`` 5.69 um against 5.00 um
 
-The unscheduled flops' mean moved 3.1 ps later: the five leaves that took the
-new registers carry one to five more loads, and the router moved clock wires
-beside the changed nets. The 2,699 nets whose wires differ from release 1.2's
-final DEF (eco/wire_changes.py, segments compared as sets) are the 1,845 that the ECO routed again and
-854 neighbours that the detailed router moved, three of them clock leaves
-(two of cfg_clk, one of an ingress switch's shadow clock); the frozen table
-lists them all by name (make eco1-frozen). Holding the other wires as special
-nets while the changed ones are routed would keep them; that was not built.
+The 997 nets whose wires differ from release 1.2's final DEF
+(eco/wire_changes.py, segments compared as sets) are the 684 that the
+placement stage routed again, the hold stage's changed and neighbouring nets,
+and the nets that the detailed router moved beside them; the frozen table
+lists them all by name (``make eco1-frozen``). Route 3, with the full cones,
+had 2,699. The layout picture runs/eco1_final.png is
+build/eco1/reports/final.png (``make build/eco1/reports/final.png``).
 
 Sign-off
 --------
 
-``signoff run signoff/xbar_eco1.toml`` on the ECO's final database
-(build/signoff/eco1, 8 threads, about 29 minutes, without ``--record``):
+``signoff run signoff/xbar_eco1.toml --record`` on the ECO's final database
+(build/signoff/eco1, 8 threads, 1,816 s), run by ``make signoff-eco1``:
 
 ::
 
-    PASS  bench        16 of 16 items passed, 262 s
-    FAIL  electrical   1 of 13 items passed, 308 s
-            fail slew/func/SS: 313 pins over; worst u_control.u_context_buffer.g_word[14].word[0]$_DFFE_PP_/SI 0.6397 ns (at most 0.32), eco1_cell_759/A2 0.6269 ns (at most 0.32)
-            fail capacitance/func/SS: 1 pins over; worst u_control.u_context_buffer.g_word[8].word[7]$_DFFE_PP_/QN 48.09 fF (at most 46.08)
-            fail slew/func/TT: 30 pins over; worst eco1_cell_759/A2 0.4547 ns (at most 0.32), ...
-            fail slew/func/FF: 8 pins over; worst eco1_cell_727/A2 0.3897 ns (at most 0.32), ...
-    PASS  slack        42 of 42 items passed, 320 s
-    PASS  gatesim      24 of 24 items passed, 764 s
-    PASS  lvs          7 of 7 items passed, 922 s
-    FAIL  frozen       15 of 17 items passed, 948 s
-    PASS  equiv        6 of 6 items passed, 1309 s
-    PASS  rtl          6 of 6 items passed, 1326 s
-    PASS  mutants      2 of 2 items passed, 1599 s
-    PASS  drc          3 of 3 items passed, 1740 s
+    PASS  electrical   13 of 13 items passed, 324 s
+    PASS  slack        42 of 42 items passed, 331 s
+    PASS  frozen       17 of 17 items passed, 580 s
+    PASS  gatesim      24 of 24 items passed, 654 s
+    PASS  lvs          7 of 7 items passed, 801 s
+    PASS  equiv        6 of 6 items passed, 1056 s
+    PASS  ir           2 of 2 items passed, 1094 s
+    PASS  mutants      2 of 2 items passed, 1433 s
+    PASS  drc          3 of 3 items passed, 1816 s
     PASS  goals        14 of 14 items passed, 0 s
-    ERROR record       0 of 1 items passed, 0 s
-    SIGNOFF FAIL xbar_eco1 (not signed off): 27 passed; failed: frozen, electrical, record; not applicable: antenna, rebuilt, levels, faults
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS xbar_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The equivalence check proves the ECO's final netlist equal to the patched
-RTL's synthesis, register by register, so the cone import and the sweep are
-functionally right. Setup is +156.6 ps at SS (release 1.2: +167.0 ps) and
-hold +8.0 ps at FF in both modes (+9.9 ps); the cells added, removed,
-resized and moved (1,168, 699, 0, 0) are within the ECO's goals, and 2,699
-nets were rerouted. Power is 111.1 mW at TT (111.0 mW) and the static drop
-1.67% (the memory part of both is an estimate, as in the release).
+RTL's synthesis, so the cone import, the cut at the released nets and the
+sweep are functionally right. Setup is +167.7 ps at SS (``in_barrier`` into
+``u_marker.pin_q``, as in release 1.2) and hold +10.0 ps at FF in both modes;
+the worst signal slew is 315.5 ps at SS on a release pin, and no new net is
+near the limit. The goals read 429 cells added, 210 removed, 0 resized and
+0 moved, and the frozen check passes all 17 items against release 1.2's final
+database, with 669 netlist, 16 clock-tree and 210 placement changes listed.
+Power is 111.1 mW at TT and the static drop 1.67% (the memory part of both is
+an estimate, as in the release).
 
-The frozen check of that run read an except list written from the record of
-the other placement run (above): 9 release flops whose scan input now comes
-from a delay cell were not listed, and 5 listed nets had differed from the
-release's DEF only in the order of their segments. eco/wire_changes.py now
-compares segments as sets and lists the release's cells whose pins changed
-nets, and the frozen check alone on the same database (build/signoff/eco1_frozen)
-passed all 17 items (ports, netlist, clock tree, placement, pins, pin order,
-outline, M1 to M9, and no listed name without a change). The record check fails because the ECO's run was not
-recorded while it is not signed off.
+Before the frozen except list was written from route 5, one sign-off run on
+the same database (started by mistake through ``make -n signoff-eco1``, whose
+recipe runs because it calls make) read the list of route 3: it failed
+frozen on the new nets, and electrical and record only because the pending
+list still held rows that nothing failed under. Its figures were not kept.
 
 Not run or not done
 -------------------
 
-- ``make signoff`` from a clean checkout: release 1.2 was not rebuilt first,
-  and the ECO's stages from the route on were not run by ``make`` (see
-  above); the two-mode hold stage did not run on route 3's database.
-- The slew and capacitance misses stand in the signed-off sense: route 4,
-  whose detailed route shows none, was not finished and signed off.
-- The ECO's frozen wires: the detailed router moved 854 wires of the
-  release's nets, which are listed, not held.
+- ``make signoff`` from a clean checkout: see the release note (section Clean
+  checkout) for what the clean clone reached.
+- The ECO's frozen wires: the detailed router moves wires of release nets
+  beside the changed ones, which are listed, not held.
+- The hold stage routes the whole block again for its delay cells (30
+  minutes for one cell in route 5).
+- The four-state check writes under build/checks/four_state for both
+  releases; ``make -j2 signoff`` keeps them apart only because the ECO's
+  checks start long after release 1.2's.

@@ -263,3 +263,14 @@ taps. A dash means that the run did not reach the stage that gives the figure.
      - \-
      - \-
      - ECO 1 (section Repair on global-route estimates)
+   * - ECO 1 route 5 (release 1.3)
+     - b02bbeb
+     - cones cut at proved-equal nets, ECO placement, detailed route, two-mode hold stage, fill, GDS, whole sign-off
+     - +167.7
+     - 0
+     - +10.0
+     - \-
+     - 0
+     - 51,898
+     - 7,081.3
+     - ECO 1 (sections Import and placement, Sign-off)

@@ -43,14 +43,14 @@ Release 1.2
      - reference
      - none. Skew within 80 ps and insertion at most 350 ps.
 
-ECO 1
------
+Release 1.3 (ECO 1)
+-------------------
 
-The ECO clocks its 16 new registers from five leaves of the register tree and
-reroutes those leaves, and the router moved some clock wires beside the
-changed nets. The memories stay within 15 ps of the plan.
+The ECO clocks its 16 new registers from six leaves of the register tree and
+reroutes those leaves. The memories stay within 15 ps of the plan, and the
+unscheduled flops' mean is 0.1 ps later than in release 1.2.
 
-.. written by scripts/check_clocks.tcl from build/eco1/final.odb of ECO 1 (route 3, scripts of commit 23cc8e1)
+.. written by scripts/check_clocks.tcl from build/eco1/final.odb of release 1.3 (route 5, scripts of commit b02bbeb)
 
 .. list-table::
    :header-rows: 1
@@ -65,21 +65,21 @@ changed nets. The memories stay within 15 ps of the plan.
    * - deskew memory clocks (wclk, rclk)
      - 16
      - -60
-     - -61.6
-     - -64.8 to -57.2
+     - -61.1
+     - -63.5 to -60.1
      - pass
      - the macros' 50 ps input hold at every corner (typical-only model), and the read stage E4
    * - context memory clocks
      - 4
      - -60
-     - -55.9
-     - -64.4 to -49.7
+     - -57.8
+     - -65.2 to -53.5
      - pass
      - the macros' 50 ps input hold, and the fetch read into the shadow
    * - every other xclk sink
      - 6770
      - 0
      - 0.0
-     - -33.9 to 14.2
+     - -33.7 to 15.2
      - reference
      - none. Skew within 80 ps and insertion at most 350 ps.

@@ -12,39 +12,39 @@ clock crosses the block from north to south. The block is one flat level in
 ASAP7, synthesised with OpenROAD-flow-scripts and taken to GDS by the
 project's own OpenROAD stages.
 
-**Release 1.2** is the commit that adds this paragraph, and **the block is
-signed off with every target met**: the whole sign-off run on its final
-database gives SIGNOFF PASS at level `xbar` (28 checks pass), every project
-check that `make signoff` runs passes (cells, clocks, four-state, scan, the
-views' checks and the formal proof), and `signoff/pending` holds no
-sign-off item for it. Its
-figures come from run 5: `make signoff` in the working checkout with an empty
-build folder rebuilt every stage from synthesis on 8 threads and ran the whole
-sign-off with `--record` and the project's checks. The flow scripts are those
-of commit 29cf56c. The stages up to detailed routing ran under commit
-ecd0a73, whose flow scripts differ from 29cf56c's only in flow/clock_eco.tcl, which
-no earlier stage reads; the clock ECO and every later stage ran under
-29cf56c. The commits after 29cf56c change no script or input that a stage
-of release 1.2 reads: at commit 23cc8e1 `make` still reports every stage from
-synthesis to the GDS with its inputs unchanged. The view scripts changed
-(early timing models), and release 1.2's views rebuilt from the same database
-are byte-identical besides the new early models. Run 5 was not repeated in a
-fresh clone. The release note is doc/release.rst.
+**Release 1.3** is release 1.2 with ECO 1, and **it is signed off with every
+target met**. ECO 1 adds the register `SWAP_COUNT` and the field
+`INFO.REVISION` (doc/interface.rst) as a functional ECO on release 1.2's
+final routed database: the RTL and bench changes are patches in eco/, and
+the ECO's own stages (eco.mk) take the changed registers' fan-in cones into
+that database, place and route them with every other cell locked, and write
+the GDS and views under build/eco1. Its sign-off configuration
+(signoff/xbar_eco1.toml) holds the same limits, a frozen table against
+release 1.2 and the ECO's own goals. Release 1.3's figures come from
+`make signoff-eco1` in the working checkout with the scripts of commit
+b02bbeb: SIGNOFF PASS for `xbar_eco1` (29 checks pass, the frozen table
+included) and every project check passing on the ECO's final database. A
+clean clone of b02bbeb with an empty build folder ran `make -k -j2 signoff`
+on 8 threads: release 1.2's half gave SIGNOFF PASS and the figures below
+(section Release 1.2), and its ECO stages wrote a placement byte-identical to
+the working checkout's; see doc/release.rst for where that run stands. The
+release note is doc/release.rst.
 
-**ECO 1**, the change planned as release 1.3, adds the register
-`SWAP_COUNT` and the field `INFO.REVISION` (doc/interface.rst) as a
-functional ECO on release 1.2's final routed database (eco/, eco.mk). It is
-built and routed but **not signed off, and release 1.3 is not declared**: the
-new read-path nets miss the signal slew limit (up to 639.7 ps against 320 ps
-on 313 pins after the ECO's detailed route), see runs/eco1.rst. Its RTL and
-bench patches, the reference model's revision option, the ECO bench (12
-runs), coverage and mutants pass; the rest of the ECO's state is in the table
-at the end of the next section. Until ECO 1 is signed off, release 1.2 is the
-block to integrate.
+**Release 1.2** is the block before the ECO, signed off with every target
+met: the whole sign-off run on its final database gives SIGNOFF PASS at
+level `xbar`, and every project check that `make signoff` runs passes. Its
+figures come from run 5 (flow scripts of commit 29cf56c, runs/closure.rst).
+The clean clone of b02bbeb rebuilt it from synthesis with an empty build
+folder: its final DEF and netlist are byte-identical to run 5's, sign-off
+gave SIGNOFF PASS (27 checks; the lock check is not applicable outside this
+project's own workspace) with runs/signoff.csv unchanged byte for byte, and
+every project check passed with run 5's figures. The commits after 29cf56c
+change no script or input that a stage of release 1.2 reads, so `make`
+reports every stage of release 1.2 with its inputs unchanged.
 
-![routed layout](runs/final.png)
+![routed layout](runs/eco1_final.png)
 
-The picture is the final database of release 1.2 (216.4 x 136.1 um die)
+The picture is the final database of release 1.3 (216.4 x 136.1 um die)
 without filler and tap cells, with the standard cells shaded by unit. Data
 enters on the west edge through the deskew memories, crosses the ingress,
 middle and egress switches below the four context memories, and leaves on the
@@ -94,70 +94,55 @@ die's 308 windows, as it samples, and the memory stand-ins have no layout;
 the figures that rest on the memories' typical-only view are estimates (see
 the Integration notes).
 
-### ECO 1 against release 1.2
+### Release 1.3 (ECO 1) against release 1.2
 
-"ECO 1" is `signoff run signoff/xbar_eco1.toml` (build/signoff/eco1) and the
-project's checks on the ECO's final database (build/eco1), built with the
-ECO scripts of commit 23cc8e1 on release 1.2's final database (route 3 in
-runs/eco1.rst). Its route stage wrote a complete
-database but has no record of completion, because its make was stopped (a
-second route of another placement ran into the same files by mistake), so
-the fill, final database and GDS were written by eco/finish.tcl and the GDS
-command of eco.mk run by hand on it, without the two-mode hold stage.
-Sign-off ran without `--record`.
+"Release 1.3" is `signoff run signoff/xbar_eco1.toml --record`
+(build/signoff/eco1) and the project's checks on the ECO's final database
+(build/eco1), run by `make signoff-eco1` with the scripts of commit b02bbeb
+(route 5 in runs/eco1.rst). The ECO's goals bound the cells it adds by the
+patch's synthesised cones (1,078 cells and 16 registers) and a tenth for
+repair, and the cells it removes by the same 1,094.
 
-| target | specification | ECO 1 (route 3) | release 1.2 (run 5) | source |
+| target | specification | release 1.3 (ECO 1, route 5) | release 1.2 (run 5) | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL** (27 checks pass; electrical, frozen and record fail) | SIGNOFF PASS | sign-off |
-| setup, every clock and mode | 0 ps or better | +156.6 ps (func, SS) | +167.0 ps (func, SS) | sign-off slack |
-| hold, every clock and mode | 0 ps or better | +8.0 ps (FF, func and shift) | +9.9 ps (FF, func and shift) | sign-off slack |
-| signal slew | at most 320 ps | **639.7 ps, 313 pins over at SS (miss)** | 315.5 ps | sign-off electrical |
-| capacitance | Liberty limits | **48.1 fF against 46.1 on 1 pin (miss)** | within | sign-off electrical |
-| xclk insertion, latest unscheduled flop | at most 350 ps | 300.2 ps, mean 286.0 ps | 297.4 ps, mean 282.9 ps | own check-clocks |
-| skew, unscheduled xclk flops | at most 80 ps | 48.2 ps | 48.2 ps | own check-clocks |
-| cfg_clk insertion | at most 420 ps | 341.0 ps | 339.2 ps | own check-clocks |
-| scheduled memory offsets | within 15 ps of -60 ps | deskew -64.8 to -57.2 ps, context -64.4 to -49.7 ps | deskew -63.5 to -60.0 ps, context -65.1 to -53.4 ps | own check-clocks |
-| hold buffers, SLVT share | 8% of area, 32% of cells | 3.49%, 8.58% | 3.50%, 8.17% | own check-cells |
-| cells added, removed, resized, moved | at most 1,203, 1,094, 0, 0 (the ECO's goals) | 1,168, 699, 0, 0; 2,699 nets rerouted | none | sign-off frozen |
-| placed cells | about 48,000 (estimate) | 52,148 | 51,679 | own check-cells, sign-off placement |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, frozen table included) | SIGNOFF PASS | sign-off |
+| setup, every clock and mode | 0 ps or better | +167.7 ps (func, SS) | +167.0 ps (func, SS) | sign-off slack |
+| hold, every clock and mode | 0 ps or better | +10.0 ps (FF, func and shift) | +9.9 ps (FF, func and shift) | sign-off slack |
+| signal slew | at most 320 ps | 315.5 ps worst (SS), none over | 315.5 ps | sign-off electrical |
+| xclk insertion, latest unscheduled flop | at most 350 ps | 298.2 ps, mean 283.0 ps | 297.4 ps, mean 282.9 ps | own check-clocks |
+| skew, unscheduled xclk flops | at most 80 ps | 48.9 ps | 48.2 ps | own check-clocks |
+| cfg_clk insertion | at most 420 ps | 339.3 ps | 339.2 ps | own check-clocks |
+| scheduled memory offsets | within 15 ps of -60 ps | deskew -63.5 to -60.1 ps, context -65.2 to -53.5 ps | deskew -63.5 to -60.0 ps, context -65.1 to -53.4 ps | own check-clocks, runs/schedule.rst |
+| static IR drop | 3% per rail | 1.67% VSS, 1.19% VDD | 1.67%, 1.19% | sign-off ir |
+| hold buffers, SLVT share | 8% of area, 32% of cells | 3.50%, 8.34% | 3.50%, 8.17% | own check-cells |
+| cells added, removed, resized, moved | at most 1,203, 1,094, 0, 0 (the ECO's goals) | 429, 210, 0, 0; 997 nets whose wires differ | none | sign-off goals and frozen |
+| placed cells, cell area | about 48,000 (estimate) | 51,898, 7,081.3 um2 | 51,679, 7,059.0 um2 | own check-cells, sign-off placement |
+| power at TT | none | 111.1 mW (memory part an estimate) | 111.0 mW | sign-off power |
+| DRC, LVS, routing, equivalence | clean | clean | clean | sign-off |
+| scan, four-state, views, formal proof | pass | pass (chain 4 has 536 flops) | pass | own checks |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the RTL at full size, the testbench with
-bench, coverage, mutants and gate-level runs passing, constraints for both
-modes, the power grid under a stated bump plan (IR drop), signal and clock
-slew, setup and hold in both modes at SS, TT and FF, the clock targets
-(xclk insertion and skew, cfg_clk insertion, the memories' scheduled
-offsets), and a routed, DRC- and LVS-clean GDS with hand-off views and their
-checks: sign-off passes and so does every project check.
+Closed, for release 1.2 and release 1.3: the specification (doc/), the RTL
+at full size, the testbench with bench, coverage, mutants and gate-level
+runs passing, constraints for both modes, the power grid under a stated bump
+plan (IR drop), signal and clock slew, setup and hold in both modes at SS, TT
+and FF, the clock targets (xclk insertion and skew, cfg_clk insertion, the
+memories' scheduled offsets), and a routed, DRC- and LVS-clean GDS with
+hand-off views and their checks: sign-off passes and so does every project
+check. For release 1.3 also the frozen table against release 1.2 and the
+ECO's goals.
 
-Open for release 1.2: no sign-off item stands on `signoff/pending` for it;
-the project's own row `clock-layers` there notes the trunk below. Known
-limits of the evidence are listed in the release note (doc/release.rst,
-section Known limits): run 5 was built in the working checkout, not a fresh
-clone; the memories' timing and power are estimates from their typical-only
-stand-ins; the DRC deck samples the die; one clock trunk has 5.69 um on M1 to
-M3 against the plan's bound of 5.00 um (runs/clock_layers.rst).
-runs/closure.rst records each class, its cause, the fixes and the figures
-before and after. The release-1.2 half of `make signoff` ran again in this
-checkout with the early timing models added to the views: SIGNOFF PASS with
-28 checks, runs/signoff.csv unchanged, every project check passing.
-
-Open for ECO 1, each on `signoff/pending` under `xbar_eco1`: signal slew and
-one pin's capacitance on the new read-path nets (the placement of the cones,
-runs/eco1.rst), and the record of the ECO's sign-off run, which was not
-recorded while it is not signed off. The frozen check, which failed in that
-run on an except list written from another placement run's record, passes on
-the same database with the list that the committed scripts write
-(build/signoff/eco1_frozen). The placement stage of commit b8e42b9 repairs
-the new nets on global-route estimates as well; its detailed route (route 4,
-in a scratch checkout) shows no slew, capacitance or fanout miss with
-extracted parasitics, but adds 1,308 cells against the ECO's goal of 1,203
-and has not been finished or signed off. The ECO's own scripts are committed and `make
-signoff` runs both configurations, but it has not been run end to end: the
-ECO's database was finished by hand after its route stage was stopped
-without a record of completion, and release 1.2 was not rebuilt from a clean
-checkout first.
+Open: no sign-off item stands on `signoff/pending`. The project's own row
+`clock-layers` there notes one clock trunk of release 1.2, unchanged in
+release 1.3, with 5.69 um on M1 to M3 against the plan's bound of 5.00 um
+(runs/clock_layers.rst). Known limits of the evidence are listed in the
+release note (doc/release.rst): the memories' timing and power are
+estimates from their typical-only stand-ins; the DRC deck samples the die;
+release 1.3's figures come from the working checkout, and the clean clone's
+run of the ECO half is stated there with what it reached. runs/closure.rst
+records release 1.2's closure and runs/eco1.rst the ECO, with what failed on
+the way.
 
 RTL freeze is declared at commit 3f723f7, the last change to rtl/. ECO 1's
 RTL change is the patch eco/rtl.patch, applied to a copy.
@@ -176,9 +161,11 @@ the floorplan check. `make signoff` rebuilds every stage from
 synthesis to GDS and the hand-off views, runs the whole sign-off with
 `--record` (which writes runs/signoff.csv), and then the project's own checks:
 cells, clocks, four-state, scan, the views' checks and the formal proof of
-the surviving mutant (`make formal`), for release 1.2 and then for ECO 1
-(`make eco1` builds the ECO's stages, `make eco1-frozen` writes the except
-list of its frozen table, `make eco1-cases` its bench cases). The clock-net
+the surviving mutant (`make formal`), for release 1.2 (`make signoff-release`)
+and for ECO 1 (`make signoff-eco1`); `make -j2 signoff` builds the ECO
+while release 1.2 is signed off (`make eco1` builds the ECO's stages, `make
+eco1-frozen` writes the except list of its frozen table, `make eco1-cases`
+its bench cases). The clock-net
 layer report (`make clock-layers`) runs on both final databases; it is a
 report and does not set the status. `make feed-points` writes sign-off's
 supply feed points into signoff/xbar.toml from the bump plan and the built
@@ -187,7 +174,7 @@ grid.
 Tools: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD and OpenSTA, Yosys
 with read_slang, SymbiYosys with yosys-abc, Verilator, Icarus Verilog,
-KLayout, Z3 (the ECO's register comparison) and GNU patch. build/ holds every generated file and is not committed.
+KLayout, Z3 (the ECO's register comparison and its proofs of reused nets) and GNU patch. build/ holds every generated file and is not committed.
 
 ## Layout of the repository
 
