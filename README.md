@@ -12,8 +12,9 @@ clock crosses the block from north to south. The block is one flat level in
 ASAP7, synthesised with OpenROAD-flow-scripts and taken to GDS by the
 project's own OpenROAD stages.
 
-**Release 1.3** is release 1.2 with ECO 1, and **it is signed off with every
-target met**. ECO 1 adds the register `SWAP_COUNT` and the field
+**Release 1.3** is release 1.2 with ECO 1, built by the scripts of commit
+b02bbeb (the commits after it change documents and the layout picture's make target only), and **it is signed
+off with every target met**. ECO 1 adds the register `SWAP_COUNT` and the field
 `INFO.REVISION` (doc/interface.rst) as a functional ECO on release 1.2's
 final routed database: the RTL and bench changes are patches in eco/, and
 the ECO's own stages (eco.mk) take the changed registers' fan-in cones into
