@@ -105,8 +105,14 @@ byte-identical to run 5's, its parasitics differ only in the date line,
 sign-off gave SIGNOFF PASS with 27 checks (the lock check compares against a
 folder outside the project and was not applicable there) and left
 runs/signoff.csv unchanged byte for byte, and every project check passed
-with run 5's figures. The ECO's cones and placement database in that clone
-are byte-identical to the working checkout's.
+with run 5's figures. The ECO half then ran in the same invocation:
+its cones, placement and routed databases and its final DEF and netlist are
+byte-identical to the working checkout's, sign-off gave SIGNOFF PASS for
+``xbar_eco1`` with 28 checks (lock not applicable there), runs/signoff.csv
+came out the same byte for byte with the ``xbar_eco1`` rows, and cells,
+clocks, four-state, scan, the views' checks and the formal proof passed
+with the figures above. The clock-layer report listed the same trunk, as a
+report. ``make`` ended without error.
 
 Known limits
 ~~~~~~~~~~~~

@@ -433,8 +433,9 @@ list still held rows that nothing failed under. Its figures were not kept.
 Not run or not done
 -------------------
 
-- ``make signoff`` from a clean checkout: see the release note (section Clean
-  checkout) for what the clean clone reached.
+- ``make signoff`` in a clean clone ran as ``make handoff`` and then ``make
+  -k -j2 signoff`` in the same clone, not as one invocation; both
+  configurations passed (release note, section Clean checkout).
 - The ECO's frozen wires: the detailed router moves wires of release nets
   beside the changed ones, which are listed, not held.
 - The hold stage routes the whole block again for its delay cells (30

@@ -25,10 +25,12 @@ release 1.2 and the ECO's own goals. Release 1.3's figures come from
 `make signoff-eco1` in the working checkout with the scripts of commit
 b02bbeb: SIGNOFF PASS for `xbar_eco1` (29 checks pass, the frozen table
 included) and every project check passing on the ECO's final database. A
-clean clone of b02bbeb with an empty build folder ran `make -k -j2 signoff`
-on 8 threads: release 1.2's half gave SIGNOFF PASS and the figures below
-(section Release 1.2), and its ECO stages wrote a placement byte-identical to
-the working checkout's; see doc/release.rst for where that run stands. The
+clean clone of b02bbeb with an empty build folder then ran `make -k -j2
+signoff` on 8 threads (after `make handoff` in the same clone) and gave the
+same result: SIGNOFF PASS for `xbar` and for `xbar_eco1`, every project check
+passing on both final databases, the ECO's final DEF and netlist
+byte-identical to the working checkout's, and runs/signoff.csv the same
+byte for byte (doc/release.rst, section Clean checkout). The
 release note is doc/release.rst.
 
 **Release 1.2** is the block before the ECO, signed off with every target
@@ -140,8 +142,8 @@ release 1.3, with 5.69 um on M1 to M3 against the plan's bound of 5.00 um
 (runs/clock_layers.rst). Known limits of the evidence are listed in the
 release note (doc/release.rst): the memories' timing and power are
 estimates from their typical-only stand-ins; the DRC deck samples the die;
-release 1.3's figures come from the working checkout, and the clean clone's
-run of the ECO half is stated there with what it reached. runs/closure.rst
+the clean clone's run was made in two invocations (`make handoff`, then
+`make -k -j2 signoff`). runs/closure.rst
 records release 1.2's closure and runs/eco1.rst the ECO, with what failed on
 the way.
 
