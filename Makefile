@@ -21,7 +21,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 all: place
 
 # synthesis
-$(NETLIST): $(RTL) flow/config.mk flow/synth_keep.tcl constraints/func.sdc FORCE
+# A grade's flow/config.mk includes the release's settings as flow/release.mk (grade.mk).
+$(NETLIST): $(RTL) flow/config.mk $(wildcard flow/release.mk) flow/synth_keep.tcl constraints/func.sdc FORCE
 	@scripts/stage.sh synth $@ "$(ORFS) clean_synth && $(ORFS) synth" $(filter-out FORCE,$^)
 
 synth: $(NETLIST)
@@ -111,13 +112,14 @@ early: build/flow/place.odb
 	signoff run signoff/xbar.toml -j $(THREADS) --early build/flow/place.odb --out build/flow/early
 
 # CI: sign-off's source checks, the flow through global placement, the early sign-off and
-# the floorplan checks
+# the floorplan checks, with the source checks and early check of the 1.1 GHz grade
 ci-flow: place early check-floorplan check-floorplan-bad
 
 ci:
 	signoff run signoff/xbar.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) eco1-sources
 	signoff run signoff/xbar_eco1.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_eco1
+	$(MAKE) grade-ci
 	$(MAKE) ci-flow
 
 # routing: global route judged on its own, then detailed route
@@ -209,4 +211,5 @@ clean:
 include checks.mk
 include views.mk
 include eco.mk
+include grade.mk
 include clocklayers.mk

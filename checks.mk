@@ -60,10 +60,10 @@ check-clocks-bad: $(CHECKS_DB)
 check-four-state: check-four-state-rtl check-four-state-netlist
 
 check-four-state-rtl:
-	FOUR_STATE_TIME_LIMIT=$(CHECKS_TIME_LIMIT) scripts/four_state_sim.sh
+	FOUR_STATE_BUILD=$(CHECKS) FOUR_STATE_TIME_LIMIT=$(CHECKS_TIME_LIMIT) scripts/four_state_sim.sh
 
 check-four-state-netlist: $(FOUR_STATE_NETLIST)
-	FOUR_STATE_TIME_LIMIT=$(CHECKS_TIME_LIMIT) scripts/four_state_sim.sh $(FOUR_STATE_NETLIST)
+	FOUR_STATE_BUILD=$(CHECKS) FOUR_STATE_TIME_LIMIT=$(CHECKS_TIME_LIMIT) scripts/four_state_sim.sh $(FOUR_STATE_NETLIST)
 
 check-four-state-bad:
 	@mkdir -p $(CHECKS)

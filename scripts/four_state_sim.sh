@@ -3,7 +3,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-build=build/checks
+# each configuration writes under its own checks folder
+build=${FOUR_STATE_BUILD:-build/checks}
 time_limit=${FOUR_STATE_TIME_LIMIT:-1800}
 
 fail() {
