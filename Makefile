@@ -173,13 +173,14 @@ build/flow/reports/final.png: scripts/layout_image.py build/flow/final.odb FORCE
 
 handoff: views gds
 
-# sign-off, then the project's own checks on the final database, for release 1.2 and for the
-# ECO built on it; with make -j2 the ECO is built while release 1.2 is signed off
+# sign-off, then the project's own checks on the final database, for release 1.2, for the ECO
+# built on it and for the 1.1 GHz grade (grade.mk); with make -j3 the grade is built beside
+# release 1.2, and the ECO while release 1.2 is signed off
 # The clock-net layer report lists nets over the plan's bound on M1 to M3; it is a report of
 # the router's layer choice and does not set the status.
 CLOCK_LAYERS_NOTE := clock-layers: clock nets over the plan's bound on M1 to M3 (a report; it does not set the status)
 .PHONY: signoff signoff-release signoff-eco1
-signoff: signoff-release signoff-eco1
+signoff: signoff-release signoff-eco1 signoff-1100
 
 signoff-release: handoff
 	status=0; \

@@ -31,17 +31,18 @@ grade-sources: $(G1100)/sources.stamp
 # The links are absolute, since build/ may itself be a link. They are replaced in place, so a
 # stage that runs in the work area keeps its folder.
 $(G1100_WORK)/links.stamp: $(ECO1)/sources.stamp grade.mk grade/config.mk $(wildcard flow/*)
-	mkdir -p $(G1100_WORK)/flow $(G1100_WORK)/constraints $(G1100_WORK)/rtl
-	$(foreach entry,$(G1100_SHARED),ln -sfn $(CURDIR)/$(entry) $(G1100_WORK)/$(entry) &&) true
-	$(foreach file,$(filter-out flow/config.mk,$(wildcard flow/*)),ln -sfn $(CURDIR)/$(file) $(G1100_WORK)/$(file) &&) true
-	ln -sfn $(CURDIR)/grade/config.mk $(G1100_WORK)/flow/config.mk
-	ln -sfn $(CURDIR)/flow/config.mk $(G1100_WORK)/flow/release.mk
-	ln -sfn $(CURDIR)/constraints/xbar_1100/func.sdc $(G1100_WORK)/constraints/func.sdc
-	ln -sfn $(CURDIR)/constraints/xbar_1100/shift.sdc $(G1100_WORK)/constraints/shift.sdc
-	$(foreach file,$(ECO1_RTL),ln -sfn $(CURDIR)/$(file) $(G1100_WORK)/rtl/$(notdir $(file)) &&) true
-	ln -sfn $(CURDIR)/rtl/models $(G1100_WORK)/rtl/models
-	ln -sfn $(abspath $(G1100)) $(G1100_WORK)/build
-	touch $@
+	@mkdir -p $(G1100_WORK)/flow $(G1100_WORK)/constraints $(G1100_WORK)/rtl
+	@$(foreach entry,$(G1100_SHARED),ln -sfn $(CURDIR)/$(entry) $(G1100_WORK)/$(entry) &&) true
+	@$(foreach file,$(filter-out flow/config.mk,$(wildcard flow/*)),ln -sfn $(CURDIR)/$(file) $(G1100_WORK)/$(file) &&) true
+	@ln -sfn $(CURDIR)/grade/config.mk $(G1100_WORK)/flow/config.mk
+	@ln -sfn $(CURDIR)/flow/config.mk $(G1100_WORK)/flow/release.mk
+	@ln -sfn $(CURDIR)/constraints/xbar_1100/func.sdc $(G1100_WORK)/constraints/func.sdc
+	@ln -sfn $(CURDIR)/constraints/xbar_1100/shift.sdc $(G1100_WORK)/constraints/shift.sdc
+	@$(foreach file,$(ECO1_RTL),ln -sfn $(CURDIR)/$(file) $(G1100_WORK)/rtl/$(notdir $(file)) &&) true
+	@ln -sfn $(CURDIR)/rtl/models $(G1100_WORK)/rtl/models
+	@ln -sfn $(abspath $(G1100)) $(G1100_WORK)/build
+	@echo "grade work area: links in $(G1100_WORK)"
+	@touch $@
 
 grade-work: $(G1100_WORK)/links.stamp
 

@@ -7,8 +7,9 @@ pin, timing, clock and power budgets. Each row below is a fault that such a
 case showed, with its severity, the change made to the plan, and the testbench
 run or flow run that covers it. Rows R13 to R16 came from a second reading of
 the changed plan. Rows R17 and R18 are changes made after the RTL existed,
-checked the same way, and rows R21 to R24 came from the review of release
-1.2 before ECO 1. Testbench runs are named by their plusargs.
+checked the same way, rows R21 to R24 came from the review of release
+1.2 before ECO 1, and rows R25 to R29 from the review of the 1.1 GHz grade's
+plan (Speed grade 1.1 GHz). Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +270,49 @@ checked the same way, and rows R21 to R24 came from the review of release
      - The clean clone of commit b02bbeb (release note, section Clean
        checkout): final DEF and netlist byte-identical to run 5's, SIGNOFF
        PASS, runs/signoff.csv unchanged.
+   * - R25
+     - Grade: the context memory read into the context buffer crosses from
+       xclk to cfg_clk, whose trees share only the port net. With the xclk
+       mean at 330 ps, a memory clock 15 ps early and cfg_clk leaves at
+       420 ps, the path misses hold at SS by 10.5 ps, and the plan reported
+       hold at FF only.
+     - medium
+     - No change to the tree: the cfg_clk tree is built to its 420 ps
+       target as in the 1.0 GHz block, and the grade's plan gives hold at SS
+       by class, with this path as its own class.
+     - scripts/path_classes.tcl at SS on the grade's global route (+74.1 ps
+       on 501 endpoints) and sign-off's hold at SS in both modes on the
+       grade's final database (run record "1.1 GHz grade").
+   * - R26
+     - Grade: the crossing figures left out the 5% derate of the clock
+       paths, so the least delay for hold from xclk to cfg_clk is 116.5 ps,
+       not 78 ps, and setup from cfg_clk to xclk has 770.5 ps, not 809 ps.
+     - low
+     - The grade's plan gives both figures with the derate.
+     - Hold at SS and FF on the grade's final database, and the hold
+       buffers of check-cells.
+   * - R27
+     - Grade: at FF the 60 ps memory offset shrinks to about 35 ps and the
+       typical-only 50 ps input hold does not, so a memory input launched by
+       an early flop can need hold buffers, which the plan said it did not.
+     - low
+     - The claim is dropped; up to 1,156 memory input pins are counted among
+       the hold-buffer consumers.
+     - Hold at FF in both modes on the grade's final database, and
+       check-cells' hold-buffer share.
+   * - R28
+     - Grade: the budget table gave the reset bound (509 ps) under a heading
+       that takes the 30 ps setup uncertainty off every figure.
+     - low
+     - The reset bound is stated apart as a maximum delay with no clock and
+       no uncertainty.
+     - Sign-off's sdc and constrained checks on the grade (max_delays_ns
+       0.509 in the early run on the synthesised netlist).
+   * - R29
+     - Grade: at a 1 ps time precision the bench cannot run pt_clk at
+       1.111 ns; its half period rounds to 556 ps.
+     - low
+     - The grade's plan gives the periods that the bench runs, 0.910 and
+       1.112 ns, both within sign-off's 1% of the stated periods.
+     - A Verilator run of the bench's clock statement (1.112 ns) and
+       sign-off's bench check on the grade (16 items).
