@@ -29,6 +29,13 @@ if {![info exists ::env(CLOCK_ECO_ROUND)]} {
             -no_init -exit -threads [sta::thread_count] flow/clock_eco.tcl >@ stdout 2>@ stderr
         set status [string trim [read [open $status_file]]]
         puts "clock_eco: round $round $status"
+        # a round whose route stopped on a pin without access point runs again, at most four times
+        for {set attempt 1} {$attempt <= 4 && $status eq "pin access"} {incr attempt} {
+            exec env CLOCK_ECO_ROUND=$round CLOCK_ECO_LAST=[expr {$round > $rounds}] CLOCK_ECO_ACCESS=$attempt \
+                [info nameofexecutable] -no_init -exit -threads [sta::thread_count] flow/clock_eco.tcl >@ stdout 2>@ stderr
+            set status [string trim [read [open $status_file]]]
+            puts "clock_eco: round $round again ($attempt), $status"
+        }
         if {$status eq "done"} break
         if {$status ne "rerouted"} { error "clock ECO round $round ended with status '$status'" }
     }
@@ -39,6 +46,13 @@ if {![info exists ::env(CLOCK_ECO_ROUND)]} {
 
 set round $::env(CLOCK_ECO_ROUND)
 set last [expr {$::env(CLOCK_ECO_LAST) == 1}]
+set access_file build/flow/reports/clock_eco$round.access.txt
+set access_pins {}
+if {[info exists ::env(CLOCK_ECO_ACCESS)]} {
+    set access_pins [split [string trim [read [open $access_file]]] "\n"]
+} else {
+    file delete -force $access_file
+}
 set from [expr {$round == 1 ? "route" : "clock_eco"}]
 file delete -force $status_file
 read_routed_stage $from {slow} "" $from
@@ -274,8 +288,64 @@ foreach net [$block getNets] {
     lappend rerouted $name
 }
 puts "clock_eco: [llength $rerouted] nets to route again: $rerouted"
+
+# The router can stop with DRT-1231 on a routed pin that the change did not touch (seen on the
+# 1.1 GHz grade, on a scan-enable pin 30 um from the new cells). The round then ends with status
+# "pin access" and the pins in access_file, and runs again with the wires of every signal net
+# on those pins' cells and on the cells within a micron of them removed. On the grade each such
+# run stopped on another pin, and the fourth run removes the wires of every signal net and keeps
+# their guides and the clock nets' wires.
+set access_attempt [expr {[info exists ::env(CLOCK_ECO_ACCESS)] ? $::env(CLOCK_ECO_ACCESS) : 0}]
+if {$access_attempt >= 4} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    puts "clock_eco: the wires of $cleared signal nets removed, to be routed again from their guides"
+} elseif {[llength $access_pins]} {
+    set blocked {}
+    foreach pin $access_pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} { error "$access_file: no cell for pin $pin" }
+        lappend blocked $inst
+    }
+    set neighbours {}
+    foreach inst $blocked {
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            set near [$other getBBox]
+            if {[$near xMax] < [$box xMin] - $dbu || [$near xMin] > [$box xMax] + $dbu} continue
+            if {[$near yMax] < [$box yMin] - $dbu || [$near yMin] > [$box yMax] + $dbu} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    lappend neighbours [$net getName]
+                }
+            }
+        }
+    }
+    puts "clock_eco: [llength $neighbours] nets at [llength $access_pins] pins without access routed again: [lsort -unique $neighbours]"
+}
 global_route -end_incremental -congestion_report_file build/flow/reports/clock_eco$round.overflow.rpt
-detailed_route -output_drc build/flow/reports/clock_eco$round.drc.rpt -verbose 1
+utl::teeFileBegin build/flow/reports/clock_eco$round.route.log
+set failed [catch {detailed_route -output_drc build/flow/reports/clock_eco$round.drc.rpt -verbose 1} message]
+utl::teeFileEnd
+if {$failed} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    set found [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} \
+        [read [open build/flow/reports/clock_eco$round.route.log]]]
+    set pins [lsort -unique [concat $access_pins [lmap {line pin} $found { set pin }]]]
+    if {![llength $found]} { error "DRT-1231 without a pin in build/flow/reports/clock_eco$round.route.log" }
+    set stream [open $access_file w]
+    puts $stream [join $pins "\n"]
+    close $stream
+    finish "pin access" [list "round $round: detailed route stopped with DRT-1231 at [join $pins {, }]; the round runs again"]
+    exit
+}
 if {![design_is_routed]} { error "the clock ECO route left nets open" }
 set violations 0
 if {[file exists build/flow/reports/clock_eco$round.drc.rpt]} {
