@@ -129,12 +129,121 @@ the chip spends ahead of the pin, and is 509 ps in both modes (600 ps at
 Timing at 909 ps
 ----------------
 
-The grade's register paths fall into the classes below, each named by its
-endpoint (or, for the memory reads, its startpoint). The figures are the
-grade's global route at SS (setup, mode func) and FF (hold, worst of func and
-shift), with the tree built to the schedule below and parasitics estimated
-from the global route (``scripts/path_classes.tcl``, run record "1.1 GHz
-grade").
+Release 1.3's final database was timed first with the grade's constraints,
+at SS and at FF in both modes, each mode and corner in a session of its own,
+with the database's own parasitics and no flow run. Its register paths fall
+into the classes below, each named by its endpoint (or, for the memory reads,
+its startpoint; ``scripts/path_classes.tcl``).
+
+.. list-table:: Worst slack by class, release 1.3 at the grade's clocks
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - class
+     - endpoints
+     - setup at SS, ps
+     - hold at SS, ps
+     - hold at FF, ps
+   * - input ports (``in_barrier`` worst for setup)
+     - 529
+     - +76.7
+     - +42.2
+     - +10.9
+   * - output ports and ``scan_out``
+     - 529
+     - +214.6
+     - +95.8
+     - +46.2
+   * - AXI4-Lite ports
+     - 101
+     - +335.2
+     - +79.6
+     - +23.2
+   * - AXI4-Lite read path (register read into ``axi_rdata``)
+     - 56
+     - +202.4
+     - +40.8
+     - +14.6
+   * - swap enable (marker copies to the active gates)
+     - 20
+     - +308.5
+     - +227.0
+     - +113.0
+   * - successor fetch and commits into the context memories
+     - 552
+     - +175.5
+     - +81.7
+     - +15.2
+   * - context memory reads into the shadow, the active set and the parity error index
+     - 410
+     - +79.4
+     - +120.2
+     - +135.2
+   * - context memory reads into the context buffer (xclk to cfg_clk)
+     - 498
+     - note 1
+     - +73.7
+     - +122.6
+   * - deskew memory writes and read address
+     - 608
+     - +299.1
+     - +69.1
+     - +13.2
+   * - deskew memory reads (E4)
+     - 512
+     - +639.3
+     - +91.5
+     - +119.1
+   * - ingress stage (E5)
+     - 1,534
+     - +113.9
+     - +33.7
+     - +10.1
+   * - middle stage (E6)
+     - 1,534
+     - +232.3
+     - +33.8
+     - +10.3
+   * - egress stage (E7)
+     - 1,023
+     - +201.1
+     - +33.1
+     - +10.2
+   * - reset release from the synchronizers
+     - 795
+     - +141.1
+     - +37.1
+     - +6.3
+   * - pass-through (pt_clk)
+     - 1,598
+     - +318.3
+     - +33.9
+     - +10.0
+   * - clock gate enables
+     - 41
+     - +84.8
+     - +184.1
+     - +100.0
+   * - other register paths (the context buffer's writes worst)
+     - 8,307
+     - +119.2
+     - +23.8
+     - +3.2
+
+Nothing misses at 909 ps. The period takes 91 ps from every xclk path and 182
+ps from every cfg_clk path, and release 1.3 kept at least 167 ps on all of
+them at 1,000 ps. The closest classes are the barrier input (+76.7 ps, whose
+budget is in ps), the fetch read into the sequencer's shadow valid flag (+79.4
+ps), the enables of the context buffer's clock gates (+84.8 ps) and the
+ingress stage (+113.9 ps). Hold does not depend on the period; the +3.2 ps in
+mode shift at FF (``write_address`` into ``buffer_write``) is read with the
+flow's own parasitics, where sign-off timed release 1.3 at +10.0 ps with its
+own extraction. So the grade needs no change of RTL, floorplan, schedule or
+tree, and is built again from synthesis with the 1.0 GHz block's scripts at
+the grade's clocks, where repair works to the shorter period.
+
+The grade's own build gives these classes at global route, with the tree
+built to the schedule below and parasitics estimated from the global route:
 
 .. list-table:: Worst slack by class, grade at global route
    :header-rows: 1
@@ -219,6 +328,16 @@ grade").
      - 1,598
      - +316.9
      - +28.8
+     - +10.1
+   * - clock gate enables
+     - 41
+     - +360.9
+     - +176.2
+     - +96.0
+   * - other register paths
+     - 8,154
+     - +211.1
+     - +31.0
      - +10.1
 
 Hold is the worse of modes func and shift. Note 1: the worst setup path of

@@ -124,10 +124,16 @@ Known limits
   proof of every ``u_control`` endpoint, and its cones stop at released nets
   that the solver proves equal; sign-off's equivalence check of the final
   netlist against the patched RTL is the check of both.
-- 997 nets have wires that differ from release 1.2's: 684 that the ECO
-  routed again, the nets that the hold stage routed again, and neighbours
-  that the detailed router moved. The frozen table lists them by name
-  rather than holding their wires.
+- 997 nets have wires that differ from release 1.2's, and the frozen table
+  lists every one of them by name (eco/wire_changes.py feeds its except
+  list), so the frozen check does not hold their wires. 639 of them exist in
+  one database only (the ECO's new nets and the nets it removed). Of the 358
+  release nets in both, 260 were routed again by the ECO's placement stage
+  and 17 beside the hold stage's delay cell, and 81 were not touched by the
+  change: the detailed router moved their wires (counted on the rebuild of
+  release 1.3 for release 1.4, with an except list identical to the
+  committed one). The frozen check covers none of these 81 wires. A later
+  ECO should route the changed nets alone and hold every other wire.
 - The clock trunk ``clknet_4_11_0_xclk_regs`` keeps its 5.69 um on M1 to M3
   against the plan's 5.00 um (release 1.2's, frozen).
 - The ECO's hold stage adds its delay cells by a full-block detailed route,
