@@ -56,3 +56,54 @@ Release 1.2's global route of the same session had +147.2 ps (xclk) and
 period took from xclk paths and 83 of the 182 ps taken from cfg_clk paths.
 The worst slack by class (scripts/path_classes.tcl, one session a mode and
 corner) is in the grade's plan, section Timing at 909 ps.
+
+Release 1.3 at the grade's clocks
+---------------------------------
+
+Release 1.3's final database, rebuilt in the same checkout from an empty build
+folder, was timed with the grade's constraints and its own parasitics, one
+session a mode and corner (scripts/path_classes.tcl). Nothing misses; the
+table is in the grade's plan, section Timing at 909 ps. The closest paths at
+SS::
+
+    input ports                  529   0   76.7  in_barrier -> u_marker.pin_q$_SDFF_PP0_/D
+    context memory reads         410   0   79.4  ...g_memory[2].u_memory.u_macro/rd_out[49] -> u_control.u_sequencer.shadow_valid$_SDFFE_PP0P_/D
+    clock gates                   41   0   84.8  u_control.u_context_store.read_capture$_SDFF_PP0_/QN -> ...g_word[8].u_gate.u_cell/ENA
+    ingress stage               1534   0  113.9  _80910_/QN -> g_ingress[0].u_switch.middle_words[147]$_DFF_P_/D
+
+The grade therefore keeps the 1.0 GHz block's floorplan, schedule, tree and
+scripts, and its RTL is release 1.3's without change.
+
+Clock ECO and DRT-1231
+----------------------
+
+The clock ECO's first round moved two late deskew branches (memories 0 and 2)
+by a BUFx16f repeater each, legalized them and routed the four changed nets
+again. The detailed router stopped in its first iteration::
+
+    [ERROR DRT-1231] Pin g_delay\[12\].u_delay.dly_q\[0\]\[5\]$_DFF_P_/SE does not have access point
+    Error: clock_eco.tcl, 278 DRT-1231
+
+The pin belongs to a scan flop at (35.7, 67.2) um, 30 um from either new
+cell, whose nets the round had not touched. Release 1.2's clock ECO, on the
+same scripts, had routed without it. A second attempt with the new cells
+spaced by a site and the nets of their neighbours routed again stopped on the
+same pin, which ruled out the new cells' neighbourhood.
+
+flow/clock_eco.tcl now catches DRT-1231 in a round's route, keeps the router's
+messages (build/flow/reports/clock_eco<round>.route.log), and runs the round
+again in a new process with the wires of every signal net on the named pins'
+cells and on the cells within a micron of them removed, adding the pins of
+each further stop, up to three times; a fourth run removes every signal
+wire and keeps the guides and the clock wires. The grade's round 1 stopped on
+``g_delay[12]...dly_q[0][5]/SE``, then ``g_ingress[1]...middle_words[65]/SE``,
+then ``u_control.u_context_buffer.g_word[6].word[16]/SI`` (in the second
+iteration), and routed with no violation on the third run. A round that routes
+at once runs exactly as before: release 1.2's clock ECO stage, run again with
+the changed script, wrote a database byte-identical to the one before the
+change (sha256 2f110690...).
+
+Two runs were lost on the way: the script was edited while the grade's third
+attempt and release 1.2's rerun were executing it, and OpenROAD, which reads
+a script as it runs, stopped both at the end with ``invalid command name
+"write_sam"``. Both were started again with the committed script.
