@@ -282,15 +282,15 @@ plan (Speed grade 1.1 GHz). Testbench runs are named by their plusargs.
        by class, with this path as its own class.
      - scripts/path_classes.tcl at SS on the grade's global route (+74.1 ps
        on 501 endpoints) and sign-off's hold at SS in both modes on the
-       grade's final database (run record "1.1 GHz grade").
+       grade's final database, +24.7 ps (run record "1.1 GHz grade").
    * - R26
      - Grade: the crossing figures left out the 5% derate of the clock
        paths, so the least delay for hold from xclk to cfg_clk is 116.5 ps,
        not 78 ps, and setup from cfg_clk to xclk has 770.5 ps, not 809 ps.
      - low
      - The grade's plan gives both figures with the derate.
-     - Hold at SS and FF on the grade's final database, and the hold
-       buffers of check-cells.
+     - Hold at SS and FF on the grade's final database (+24.7 and +4.0 ps in
+       sign-off), and the hold buffers of check-cells (3.46%).
    * - R27
      - Grade: at FF the 60 ps memory offset shrinks to about 35 ps and the
        typical-only 50 ps input hold does not, so a memory input launched by
@@ -298,8 +298,8 @@ plan (Speed grade 1.1 GHz). Testbench runs are named by their plusargs.
      - low
      - The claim is dropped; up to 1,156 memory input pins are counted among
        the hold-buffer consumers.
-     - Hold at FF in both modes on the grade's final database, and
-       check-cells' hold-buffer share.
+     - Hold at FF in both modes on the grade's final database (+4.0 ps in
+       sign-off), and check-cells' hold-buffer share (3.46%).
    * - R28
      - Grade: the budget table gave the reset bound (509 ps) under a heading
        that takes the 30 ps setup uncertainty off every figure.

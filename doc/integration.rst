@@ -99,6 +99,45 @@ The new register is read by software at 0x024; no pin and no port timing
 budget changes, so a chip top that integrated release 1.2 takes release 1.3
 with its new GDS, netlist, parasitics and models.
 
+Views of the 1.1 GHz grade
+--------------------------
+
+The 1.1 GHz grade (Speed grade 1.1 GHz) is a separate build of release
+1.3's RTL for an xclk of 909 ps, with its own netlist, layout and views;
+release 1.3 stays the 1.0 GHz part. ``make grade-handoff`` writes the grade's
+views to build/xbar_1100/flow/views, and ``make signoff-1100`` checks them as
+release 1.3's are checked. A chip top takes the views of the grade that it
+is built for, and never mixes them.
+
+.. list-table:: Views by grade
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - view
+     - 1.0 GHz (release 1.3)
+     - 1.1 GHz grade
+   * - GDS
+     - build/eco1/final.gds
+     - build/xbar_1100/flow/final.gds
+   * - LEF, netlist
+     - build/eco1/views/xbar.lef, xbar.v
+     - build/xbar_1100/flow/views/xbar.lef, xbar.v
+   * - SPEF, late and early Liberty at SS, TT and FF
+     - build/eco1/views/xbar_SS.spef ..., xbar_SS.lib, xbar_SS_early.lib ...
+     - build/xbar_1100/flow/views/ with the same names
+   * - SDC for ``func`` and ``shift``
+     - build/eco1/views/xbar_func.sdc, xbar_shift.sdc (xclk 1,000 ps)
+     - build/xbar_1100/flow/views/xbar_func.sdc, xbar_shift.sdc (xclk 909 ps)
+
+The grades have the same pin sides, pin layers, power grid and port budgets
+in ps. The grade's die is 216.54 x 136.35 um against release 1.3's
+216.43 x 136.08 um, because the floorplan sizes the die from the synthesised
+cell area, so the two abstracts do not share one footprint and the pins lie
+at slightly different places; the chip must reserve the larger outline until
+the grade takes release 1.3's die. Their netlists differ cell by cell, since
+the grade is placed and routed afresh, and their models and constraints
+differ in the clock periods and in every arc.
+
 Timing models
 -------------
 

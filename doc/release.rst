@@ -1,6 +1,28 @@
 Releases
 ========
 
+1.1 GHz grade (release 1.4, not declared)
+-----------------------------------------
+
+The 1.1 GHz grade is release 1.3's RTL built again from synthesis for an
+xclk of 909 ps (Speed grade 1.1 GHz; configuration ``xbar_1100``; grade.mk).
+It is to be release 1.4 and is not declared yet. In the working checkout,
+built from an empty build folder with the scripts of commit 814b855, sign-off
+gives SIGNOFF PASS with 28 checks and every project check passes on its final
+database (runs/grade_1100.rst). Two items stand open:
+
+- Its die is 216.54 x 136.35 um, not release 1.3's 216.43 x 136.08 um, since
+  the floorplan sizes the die from the synthesised cell area (pending row
+  ``grade-die``). The outline goals pass.
+- Release 1.2, ECO 1 and the grade were built and signed off by several make
+  invocations in one working checkout, not by one ``make signoff`` from a
+  clean checkout.
+
+The grade's views are under build/xbar_1100/flow/views (Integration notes,
+section Views of the 1.1 GHz grade), and its figures are in the README's table
+"The 1.1 GHz grade against release 1.3" and in runs/signoff.csv (rows
+``xbar_1100``).
+
 Release 1.3
 -----------
 

@@ -103,7 +103,101 @@ at once runs exactly as before: release 1.2's clock ECO stage, run again with
 the changed script, wrote a database byte-identical to the one before the
 change (sha256 2f110690...).
 
+The rounds then went as in release 1.2's run 5. Round 1's repeaters made
+deskew memories 0 and 2 later (-46.7 to -30.1 ps and -48.2 to -37.5 ps), since
+their feed nets from the register tree's root buffer cost less than a buffer;
+round 2 moved both feed buffers onto the entry trunk, which routed without a
+stop, and round 3 set threshold voltages only (build/xbar_1100/flow/reports/
+clock_eco.txt)::
+
+    round 3, from the clock_eco stage's database and extracted wires
+    g_deskew[0].u_group.u_buffer.u_macro                  -63.2      -63.2  ...
+    g_deskew[2].u_group.u_buffer.u_macro                  -70.8      -60.1  ...
+    u_control.u_context_store.g_memory[1].u_memory.u_macro      -55.0      -60.9  ...
+    unscheduled xclk flops: 6769, mean arrival 290.4 ps; planned offset -60 ps within 15 ps; 0 memories outside
+
 Two runs were lost on the way: the script was edited while the grade's third
 attempt and release 1.2's rerun were executing it, and OpenROAD, which reads
 a script as it runs, stopped both at the end with ``invalid command name
 "write_sam"``. Both were started again with the committed script.
+
+ECO stage, finish and sign-off
+------------------------------
+
+The ECO stage found timing met in both rounds and passed the database
+through (eco2.after.txt: xclk setup +68.1 ps at SS, hold +4.0 ps at FF in the
+flow's two-corner session; 5,896 endpoints under 20 ps at FF alone, worst
+3.99 ps, none negative). Fill, GDS and the views followed with the release's
+scripts. ``make signoff-1100`` then ran the whole sign-off with ``--record``
+(build/xbar_1100/signoff/full) and the project's checks in the work area::
+
+    figures: bench_throughput_gbps=562.6 bench_latency_cycles=8 ... cell_area_um2=7096.4 ... power_mw=121.69
+        period_ns=0.909 setup_slack_ns=0.068075 hold_slack_ns=0.003988 ... max_delays_ns=0.509 die_aspect=1.5881
+    SIGNOFF PASS xbar_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    pass  xclk insertion delay 306.6 ps at the latest unscheduled flop, mean 290.4 (at most 350)
+    pass  xclk skew 61.8 ps among 6770 unscheduled flops, 244.9 to 306.6 (at most 80)
+    pass  cfg_clk insertion delay 341.6 ps at the latest flop, mean 317.2, skew 40.1 (at most 420)
+    pass  hold buffers 2406 (2406 HB delay cells), 245.6 um2, 3.46% of standard-cell area (under 8.0%)
+    pass  SLVT 4675 of 51855 cells, 9.02% (at most 32.0%); LVT 14903, RVT 32277
+
+.. list-table:: The grade against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 at 1,000 ps
+     - release 1.3 at 909 ps (timed only)
+     - 1.1 GHz grade
+   * - setup at SS
+     - +167.7 ps
+     - +76.7 ps
+     - +68.1 ps
+   * - hold at FF, both modes
+     - +10.0 ps
+     - +3.2 ps (flow's parasitics)
+     - +4.0 ps
+   * - hold at SS
+     - \-
+     - +23.8 ps
+     - +24.7 ps
+   * - worst signal slew at SS
+     - 315.5 ps
+     - \-
+     - 298.3 ps
+   * - xclk insertion, skew
+     - 298.2 ps, 48.9 ps
+     - \-
+     - 306.6 ps, 61.8 ps
+   * - memory offsets
+     - -65.2 to -53.5 ps
+     - \-
+     - -63.7 to -52.5 ps
+   * - placed cells, cell area
+     - 51,898, 7,081.3 um2
+     - \-
+     - 51,855, 7,096.4 um2
+   * - static IR drop, power at TT
+     - 1.67%, 111.1 mW
+     - \-
+     - 1.84%, 121.7 mW (memory part estimated)
+
+Every project check passed on the grade's final database: cells, clocks with
+the final SPEF against the grade's schedule, four-state on RTL and netlist,
+scan through all 16 chains (chain 13 the longest with 610 flops), the views'
+checks including the early models, the formal proof and the clock-net layers
+(no net over the bound; the trunk that is over in release 1.2 is a different
+net here).
+
+What was not met: the die. flow/floorplan.tcl sizes the die from the
+synthesised cell area, which ECO 1's registers raised from 5,703.2 to
+5,719.3 um2, so the grade's die is 216.54 x 136.35 um against release 1.3's
+216.43 x 136.08 um. The outline goals pass, and the pins keep their sides and
+layers, but the abstract is 0.11 um wider and 0.27 um taller, so the two
+grades do not share one footprint. It stands on the pending list (row
+grade-die); the fix is a die setting for the grade's floorplan, which rebuilds
+the grade from the floorplan.
+
+Not done in this session: the grade, release 1.2 and ECO 1 were built and
+signed off in one working checkout by several make invocations (``make
+eco1``, ``make grade-handoff``, ``make signoff-release``, ``make
+signoff-1100``, ``make signoff-eco1``), not by one ``make signoff`` from a
+clean checkout.

@@ -274,3 +274,36 @@ taps. A dash means that the run did not reach the stage that gives the figure.
      - 51,898
      - 7,081.3
      - ECO 1 (sections Import and placement, Sign-off)
+   * - 1.1 GHz grade, placement
+     - ee6e94b
+     - synthesis at 909 ps, floorplan, scan, placement (ideal clocks)
+     - +47.9
+     - 0
+     - \-
+     - \-
+     - \-
+     - 48,333
+     - 6,543.9
+     - 1.1 GHz grade (section Placement and global route)
+   * - 1.1 GHz grade, global route
+     - ee6e94b
+     - tree, global route
+     - +72.9
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - 1.1 GHz grade (section Placement and global route)
+   * - 1.1 GHz grade, final (release 1.4 candidate)
+     - 814b855
+     - detailed route, clock ECO (DRT-1231 retries), ECO, fill, GDS, views, whole sign-off
+     - +68.1
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 51,855
+     - 7,096.4
+     - 1.1 GHz grade (section ECO stage, finish and sign-off)

@@ -83,3 +83,45 @@ unscheduled flops' mean is 0.1 ps later than in release 1.2.
      - -33.7 to 15.2
      - reference
      - none. Skew within 80 ps and insertion at most 350 ps.
+
+1.1 GHz grade
+-------------
+
+The grade keeps the schedule of the 1.0 GHz block (Speed grade 1.1 GHz, section
+Skew schedule). Its tree is built afresh on its own placement, and the clock
+ECO brought every memory within 15 ps of plan in three rounds
+(runs/grade_1100.rst).
+
+.. written by scripts/check_clocks.tcl from build/xbar_1100/flow/final.odb of the 1.1 GHz grade (scripts of commit 814b855)
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - planned offset (ps)
+     - achieved offset, mean (ps)
+     - achieved offset, range (ps)
+     - result
+     - path that needs it (plan)
+   * - deskew memory clocks (wclk, rclk)
+     - 16
+     - -60
+     - -58.9
+     - -63.7 to -52.7
+     - pass
+     - the macros' 50 ps input hold at every corner (typical-only model), and the read stage E4 (699 ps at 909 ps)
+   * - context memory clocks
+     - 4
+     - -60
+     - -57.4
+     - -60.9 to -52.5
+     - pass
+     - the macros' 50 ps input hold, and the fetch read into the shadow and the parity error index (699 ps)
+   * - every other xclk sink
+     - 6770
+     - 0
+     - 0.0
+     - -45.5 to 16.3
+     - reference
+     - none. Skew within 80 ps and insertion at most 350 ps.

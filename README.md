@@ -33,6 +33,23 @@ byte-identical to the working checkout's, and runs/signoff.csv the same
 byte for byte (doc/release.rst, section Clean checkout). The
 release note is doc/release.rst.
 
+**The 1.1 GHz grade** (configuration `xbar_1100`, doc/grade_1100.rst) is
+release 1.3's RTL built again from synthesis for an xclk of 909 ps, with
+cfg_clk at 1,818 ps and everything else as the 1.0 GHz block. It is to be
+release 1.4, which **is not yet declared**. In the working checkout, built
+from an empty build folder with the scripts of commit 814b855, `signoff run
+signoff/xbar_1100.toml --record` gives SIGNOFF PASS (28 checks; setup
++68.1 ps at SS, hold +4.0 ps at FF, 562.6 Gb/s in the bench) and every project
+check passes on the grade's final database. Two things stand before the
+declaration: its die came out 216.54 x 136.35 um, not release 1.3's
+216.43 x 136.08 um (pending row `grade-die`; the outline goals pass), and the
+three configurations have not yet been built by one `make signoff` from a
+clean checkout (runs/grade_1100.rst). The same session rebuilt release 1.2 and
+ECO 1 from an empty build folder: SIGNOFF PASS for `xbar` (28 checks) and
+`xbar_eco1` (29 checks), every project check passing, runs/signoff.csv's rows
+for both unchanged byte for byte, and release 1.2's clock ECO database
+byte-identical after the change to flow/clock_eco.tcl.
+
 **Release 1.2** is the block before the ECO, signed off with every target
 met: the whole sign-off run on its final database gives SIGNOFF PASS at
 level `xbar`, and every project check that `make signoff` runs passes. Its
@@ -124,6 +141,33 @@ repair, and the cells it removes by the same 1,094.
 | DRC, LVS, routing, equivalence | clean | clean | clean | sign-off |
 | scan, four-state, views, formal proof | pass | pass (chain 4 has 536 flops) | pass | own checks |
 
+### The 1.1 GHz grade against release 1.3
+
+"Grade" is `signoff run signoff/xbar_1100.toml --record`
+(build/xbar_1100/signoff/full) and the project's checks on the grade's final
+database, run by `make signoff-1100` with the scripts of commit 814b855
+(runs/grade_1100.rst). Release 1.3's column is its sign-off at 1,000 ps.
+
+| target | specification | 1.1 GHz grade | release 1.3 | source |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | SIGNOFF PASS | sign-off |
+| xclk, cfg_clk | 909 ps, 1,818 ps | 909 ps, 1,818 ps | 1,000 ps, 2,000 ps | sign-off sdc |
+| throughput, latency | at least 562.5 Gb/s, at most 8 cycles | 562.6 Gb/s, 8 cycles | 512 Gb/s, 8 cycles | sign-off bench, workload run |
+| setup, every clock and mode | 0 ps or better | +68.1 ps (func, SS) | +167.7 ps | sign-off slack |
+| hold, every clock and mode | 0 ps or better | +4.0 ps (FF, func and shift) | +10.0 ps | sign-off slack |
+| signal slew | at most 320 ps | 298.3 ps worst (SS) | 315.5 ps | sign-off electrical |
+| xclk insertion, skew | 350 ps, 80 ps | 306.6 ps (mean 290.4), 61.8 ps | 298.2 ps, 48.9 ps | own check-clocks |
+| cfg_clk insertion | at most 420 ps | 341.6 ps | 339.3 ps | own check-clocks |
+| scheduled memory offsets | within 15 ps of -60 ps | deskew -63.7 to -52.7 ps, context -60.9 to -52.5 ps | -65.2 to -53.5 ps | own check-clocks, runs/schedule.rst |
+| hold buffers, SLVT share | 8% of area, 32% of cells | 3.46%, 9.02% | 3.50%, 8.34% | own check-cells |
+| static IR drop | 3% per rail | 1.84% | 1.67% | sign-off ir |
+| die | release 1.3's 216.43 x 136.08 um; goals 28,800 to 30,100 um2, 1.55 to 1.65 | 216.54 x 136.35 um, 29,525 um2, 1.588 (**miss** of the same die; goals pass) | 216.43 x 136.08 um | sign-off placement, goals |
+| placed cells, power at TT | about 48,000; none | 51,855, 121.7 mW (memory part an estimate) | 51,898, 111.1 mW | sign-off placement, power |
+| DRC, LVS, routing, equivalence | clean | clean | clean | sign-off |
+| scan, four-state, views, formal, clock layers | pass | pass (no clock net over the layer bound) | pass, one trunk over | own checks |
+
+![1.1 GHz grade](runs/grade_1100_final.png)
+
 ## What is closed and what is open
 
 Closed, for release 1.2 and release 1.3: the specification (doc/), the RTL
@@ -135,6 +179,11 @@ memories' scheduled offsets), and a routed, DRC- and LVS-clean GDS with
 hand-off views and their checks: sign-off passes and so does every project
 check. For release 1.3 also the frozen table against release 1.2 and the
 ECO's goals.
+
+For the 1.1 GHz grade: sign-off and every project check pass in the
+working checkout. Open for it: the die (pending row `grade-die`), one `make
+signoff` from a clean checkout that builds release 1.2, ECO 1 and the grade,
+and the declaration of release 1.4 on that run's commit.
 
 Open: no sign-off item stands on `signoff/pending`. The project's own row
 `clock-layers` there notes one clock trunk of release 1.2, unchanged in
@@ -160,13 +209,19 @@ It runs `signoff run signoff/xbar.toml --only lock,design,bench,coverage,mutants
 applies the ECO's patches (`make eco1-sources`) and runs
 `signoff run signoff/xbar_eco1.toml --only lock,design,bench`, then the flow
 through global placement, `signoff run --early` on the placed database and
-the floorplan check. `make signoff` rebuilds every stage from
+the floorplan check, and for the 1.1 GHz grade (`make grade-ci`) its
+bench patch, synthesis, `signoff run signoff/xbar_1100.toml --only
+lock,design,bench` and `signoff run --early` on its synthesised netlist.
+`make signoff` rebuilds every stage from
 synthesis to GDS and the hand-off views, runs the whole sign-off with
 `--record` (which writes runs/signoff.csv), and then the project's own checks:
 cells, clocks, four-state, scan, the views' checks and the formal proof of
 the surviving mutant (`make formal`), for release 1.2 (`make signoff-release`)
-and for ECO 1 (`make signoff-eco1`); `make -j2 signoff` builds the ECO
-while release 1.2 is signed off (`make eco1` builds the ECO's stages, `make
+for ECO 1 (`make signoff-eco1`) and for the 1.1 GHz grade (`make
+signoff-1100`, whose stages are the release's Makefile rules and scripts run
+in the work area build/xbar_1100/work; `make grade-handoff` builds them and
+`make grade-checks` runs the project's checks); `make -j3 signoff` builds the
+grade beside release 1.2 and the ECO while release 1.2 is signed off (`make eco1` builds the ECO's stages, `make
 eco1-frozen` writes the except list of its frozen table, `make eco1-cases`
 its bench cases). The clock-net
 layer report (`make clock-layers`) runs on both final databases; it is a
@@ -191,7 +246,8 @@ KLayout, Z3 (the ECO's register comparison and its proofs of reused nets) and GN
 | constraints/ | SDC for modes func and shift |
 | flow/ | ORFS synthesis settings, the bump plan and the project's stage scripts |
 | scripts/ | scan, floorplan, cell, clock and view checks, feed points and helpers |
-| signoff/ | sign-off configurations (release, ECO 1), the specification's limits and the pending list |
+| signoff/ | sign-off configurations (release, ECO 1, 1.1 GHz grade), the specification's limits and the pending list |
 | eco/ | ECO 1: RTL and bench patches, its stage scripts and design description |
+| grade/ | the 1.1 GHz grade: bench patch, synthesis settings and design description; grade.mk runs its stages and constraints/xbar_1100 holds its constraints |
 | doc/ | plan, interface, design review and integration notes |
 | runs/ | run table, run records and the achieved skew schedule |
