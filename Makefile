@@ -28,7 +28,7 @@ $(NETLIST): $(RTL) flow/config.mk $(wildcard flow/release.mk) flow/synth_keep.tc
 synth: $(NETLIST)
 
 # floorplan: outline, macros, pins, taps, power grid
-build/flow/floorplan.odb: flow/floorplan.tcl flow/setup.tcl constraints/func.sdc $(NETLIST) FORCE
+build/flow/floorplan.odb: flow/floorplan.tcl $(wildcard flow/core_size.tcl) flow/setup.tcl constraints/func.sdc $(NETLIST) FORCE
 	@scripts/stage.sh floorplan $@ "$(OPENROAD) flow/floorplan.tcl" $(filter-out FORCE,$^)
 
 build/flow/macro_place.odb: flow/macro_place.tcl flow/setup.tcl constraints/func.sdc build/flow/floorplan.odb FORCE
@@ -111,16 +111,16 @@ check-floorplan-bad: build/flow/place.odb
 early: build/flow/place.odb
 	signoff run signoff/xbar.toml -j $(THREADS) --early build/flow/place.odb --out build/flow/early
 
-# CI: sign-off's source checks, the flow through global placement, the early sign-off and
-# the floorplan checks, with the source checks and early check of the 1.1 GHz grade
+# CI: sign-off's source checks of the frozen RTL, of ECO 2 (with coverage and mutants) and of
+# the 1.1 GHz grade; ECO 2's flow through global placement, its early sign-off and the
+# floorplan checks, and the grade's early check on its synthesised netlist
 ci-flow: place early check-floorplan check-floorplan-bad
 
 ci:
-	signoff run signoff/xbar.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) eco1-sources
-	signoff run signoff/xbar_eco1.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_eco1
+	signoff run signoff/xbar.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci
+	$(MAKE) eco2-ci
 	$(MAKE) grade-ci
-	$(MAKE) ci-flow
+	$(MAKE) eco2-ci-flow
 
 # routing: global route judged on its own, then detailed route
 .PHONY: global_route route clock_eco eco finish gds views handoff
@@ -173,14 +173,14 @@ build/flow/reports/final.png: scripts/layout_image.py build/flow/final.odb FORCE
 
 handoff: views gds
 
-# sign-off, then the project's own checks on the final database, for release 1.2, for the ECO
-# built on it and for the 1.1 GHz grade (grade.mk); with make -j3 the grade is built beside
-# release 1.2, and the ECO while release 1.2 is signed off
+# sign-off, then the project's own checks on the final database, for ECO 2 (eco2.mk) and for
+# the 1.1 GHz grade (grade.mk), which make -j2 builds side by side. Release 1.2 and ECO 1 keep
+# their targets (signoff-release, signoff-eco1); ECO 2's layout no longer needs them.
 # The clock-net layer report lists nets over the plan's bound on M1 to M3; it is a report of
 # the router's layer choice and does not set the status.
 CLOCK_LAYERS_NOTE := clock-layers: clock nets over the plan's bound on M1 to M3 (a report; it does not set the status)
 .PHONY: signoff signoff-release signoff-eco1
-signoff: signoff-release signoff-eco1 signoff-1100
+signoff: signoff-eco2 signoff-1100
 
 signoff-release: handoff
 	status=0; \
@@ -212,5 +212,6 @@ clean:
 include checks.mk
 include views.mk
 include eco.mk
+include eco2.mk
 include grade.mk
 include clocklayers.mk

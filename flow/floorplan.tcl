@@ -31,6 +31,12 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
 
+# A design laid out again inside a released outline gives that core in flow/core_size.tcl,
+# so that its abstract, pins and bump plan stay as released.
+if {[file exists flow/core_size.tcl]} {
+    source flow/core_size.tcl
+}
+
 # margin of four rows for the pins and the row ends
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]

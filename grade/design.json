@@ -1,27 +1,27 @@
 {
   "top": "xbar",
   "files": [
-    "build/eco1/rtl/xbar.sv",
-    "build/eco1/rtl/xbar_axi_slave.sv",
-    "build/eco1/rtl/xbar_clock_gen.sv",
-    "build/eco1/rtl/xbar_config_slice.sv",
-    "build/eco1/rtl/xbar_context_buffer.sv",
-    "build/eco1/rtl/xbar_context_store.sv",
-    "build/eco1/rtl/xbar_control.sv",
-    "build/eco1/rtl/xbar_deskew_group.sv",
-    "build/eco1/rtl/xbar_egress_switch.sv",
-    "build/eco1/rtl/xbar_icg.sv",
-    "build/eco1/rtl/xbar_ingress_switch.sv",
-    "build/eco1/rtl/xbar_marker.sv",
-    "build/eco1/rtl/xbar_middle_switch.sv",
-    "build/eco1/rtl/xbar_output_stage.sv",
-    "build/eco1/rtl/xbar_passthrough.sv",
-    "build/eco1/rtl/xbar_port_delay.sv",
-    "build/eco1/rtl/xbar_ram_256x128.sv",
-    "build/eco1/rtl/xbar_regfile_64x64.sv",
-    "build/eco1/rtl/xbar_registers.sv",
-    "build/eco1/rtl/xbar_reset_sync.sv",
-    "build/eco1/rtl/xbar_sequencer.sv"
+    "build/eco2/rtl/xbar.sv",
+    "build/eco2/rtl/xbar_axi_slave.sv",
+    "build/eco2/rtl/xbar_clock_gen.sv",
+    "build/eco2/rtl/xbar_config_slice.sv",
+    "build/eco2/rtl/xbar_context_buffer.sv",
+    "build/eco2/rtl/xbar_context_store.sv",
+    "build/eco2/rtl/xbar_control.sv",
+    "build/eco2/rtl/xbar_deskew_group.sv",
+    "build/eco2/rtl/xbar_egress_switch.sv",
+    "build/eco2/rtl/xbar_icg.sv",
+    "build/eco2/rtl/xbar_ingress_switch.sv",
+    "build/eco2/rtl/xbar_marker.sv",
+    "build/eco2/rtl/xbar_middle_switch.sv",
+    "build/eco2/rtl/xbar_output_stage.sv",
+    "build/eco2/rtl/xbar_passthrough.sv",
+    "build/eco2/rtl/xbar_port_delay.sv",
+    "build/eco2/rtl/xbar_ram_256x128.sv",
+    "build/eco2/rtl/xbar_regfile_64x64.sv",
+    "build/eco2/rtl/xbar_registers.sv",
+    "build/eco2/rtl/xbar_reset_sync.sv",
+    "build/eco2/rtl/xbar_sequencer.sv"
   ],
   "inc": [],
   "clocks": [
