@@ -4,8 +4,8 @@ import sys
 
 from clos import PORTS, ClosNetwork
 from context import Context, Layout, memory_lines, payload_from_words, word_good
-from xbar_model import (ZERO, CTRL, DATA, INFO, MISSED_COUNT, MISSED_LIMIT, OKAY, SLVERR, START_CONTEXT, SWAP_COUNT,
-                        SWAP_LIMIT, Transfer, XbarModel, decode_word, word)
+from xbar_model import (ZERO, CTRL, DATA, INFO, MARKER_DELAY, MISSED_COUNT, MISSED_LIMIT, OKAY, SLVERR, START_CONTEXT,
+                        SWAP_COUNT, SWAP_LIMIT, Transfer, XbarModel, decode_word, word)
 
 failures = []
 
@@ -184,9 +184,40 @@ def swap_count():
     expect(model.swap_count == 0, f"xrst_n leaves SWAP_COUNT at {model.swap_count}")
 
 
+def marker_events(delays, markers, end=500):
+    """(swap edges, missed edges) of a self-looping context, with MARKER_DELAY writes accepted at the given edges."""
+    model = XbarModel(revision=1, eco=2)
+    model.memory[0] = Context.from_network(ClosNetwork(), 0).words()
+    writes = {60: Transfer("write", CTRL, 1, accept=60)}
+    writes.update((accept, Transfer("write", MARKER_DELAY, delay, accept=accept)) for accept, delay in delays.items())
+    for edge in range(end):
+        model.clock(edge, False, edge in markers, [writes[edge]] if edge in writes else [])
+    events = [(edge, kind) for edge, kind, _ in model.events if kind in ("swap", "missed")]
+    return [edge for edge, kind in events if kind == "swap"], [edge for edge, kind in events if kind == "missed"]
+
+
+def marker_line():
+    """From ECO 2 a marker keeps the delay of its own edge and acts once, at the next edge that no other marker takes."""
+    # raised at mid edge 301: a marker that has acted, the last one before the write, the first one after
+    swaps, missed = marker_events({100: 18, 300: 59}, {200, 260, 300, 301})
+    expect(swaps == [221, 281, 321, 363] and not missed, f"raised delay: swaps {swaps}, missed {missed}")
+
+    # lowered at mid edge 231: the marker in flight keeps 59, later ones land on it and after it
+    swaps, missed = marker_events({100: 59, 230: 18}, {200, 231})
+    expect(swaps == [252, 262] and not missed, f"lowered delay: swaps {swaps}, missed {missed}")
+    for gaps, wanted in (((0,), ([262], [263])), ((1,), ([262], [263])), ((2,), ([262], [264])),
+                         ((3,), ([262, 265], [])), ((0, 1, 2), ([262], [263, 264, 265]))):
+        found = marker_events({100: 59, 230: 18}, {200} | {241 + gap for gap in gaps})
+        expect(found == wanted, f"lowered delay, markers landing {gaps} after: {found}, not {wanted}")
+
+    # a marker missed at 210 fetches again at 211, so the one at 212 is missed too, though a load came at 210
+    swaps, missed = marker_events({100: 0}, {200, 205, 207, 209, 212})
+    expect(swaps == [203, 208, 215] and missed == [210, 212], f"refetch: swaps {swaps}, missed {missed}")
+
+
 def main():
     for test in (strictly_nonblocking, rearrangeable, fan_out, context_format, words, switch_point, clears, saturation,
-                 swap_count):
+                 swap_count, marker_line):
         before = len(failures)
         test()
         print(f"{test.__name__}: {'ok' if len(failures) == before else 'FAILED'}")

@@ -98,8 +98,8 @@ def check_links(scenario, contexts):
         raise ValueError(f"{scenario.name}: switch outputs not fully exercised: {missing}")
 
 
-def workload(revision=0):
-    s = Scenario("workload", MIDDLE_SWITCHES, revision)
+def workload(revision=0, eco=0):
+    s = Scenario("workload", MIDDLE_SWITCHES, revision, eco)
     rng = random.Random(11)
     indices = [5, 200, 33, 129, 255, 64]
     contexts, previous = {}, None
@@ -122,8 +122,8 @@ def workload(revision=0):
     return s
 
 
-def deskew(revision=0):
-    s = Scenario("deskew", MIDDLE_SWITCHES, revision)
+def deskew(revision=0, eco=0):
+    s = Scenario("deskew", MIDDLE_SWITCHES, revision, eco)
     rng = random.Random(23)
     a, b, c = 0x12, 0x34, 0x56
     first_context = routed(rng, b, disabled=(3, 17))
@@ -161,8 +161,8 @@ def deskew(revision=0):
     return s
 
 
-def switch_point(revision=0):
-    s = Scenario("switch_point", MIDDLE_SWITCHES, revision)
+def switch_point(revision=0, eco=0):
+    s = Scenario("switch_point", MIDDLE_SWITCHES, revision, eco)
     rng = random.Random(37)
     indices = [0x03, 0x80, 0xFE, 0x41]
     contexts, previous = {}, None
@@ -210,12 +210,16 @@ def switch_point(revision=0):
     for spacing in (66, 67, 70, 71, 64):
         s.marker(edge)
         edge += spacing
+    if eco >= 2:
+        s.after(edge + 150)
+        marker_delay_raised(s)
+        marker_delay_lowered(s)
     s.finish(edge + 150)
     return s
 
 
-def registers(revision=0):
-    s = Scenario("registers", MIDDLE_SWITCHES, revision)
+def registers(revision=0, eco=0):
+    s = Scenario("registers", MIDDLE_SWITCHES, revision, eco)
     rng = random.Random(41)
     everything = [CTRL, STATUS, START_CONTEXT, MARKER_DELAY, CTX_COMMIT, CTX_READ, PARITY_STATUS, MISSED_COUNT, INFO]
     everything += [GROUP_OFFSET + 4 * g for g in range(8)] + [PORT_DELAY_LO, PORT_DELAY_HI]
@@ -323,8 +327,8 @@ def registers(revision=0):
     return s
 
 
-def context_access(revision=0):
-    s = Scenario("context_access", MIDDLE_SWITCHES, revision)
+def context_access(revision=0, eco=0):
+    s = Scenario("context_access", MIDDLE_SWITCHES, revision, eco)
     rng = random.Random(53)
     a, b, c = 0x21, 0x9C, 0x40
     first_a = routed(rng, b)
@@ -416,8 +420,8 @@ def context_access(revision=0):
     return s
 
 
-def status_clear(revision=0):
-    s = Scenario("status_clear", MIDDLE_SWITCHES, revision)
+def status_clear(revision=0, eco=0):
+    s = Scenario("status_clear", MIDDLE_SWITCHES, revision, eco)
     rng = random.Random(67)
     good, bad = 0x11, 0xE7
     good_context = routed(rng, bad)
@@ -459,8 +463,8 @@ def status_clear(revision=0):
     return s
 
 
-def parity_repair(revision=0):
-    s = Scenario("parity_repair", MIDDLE_SWITCHES, revision)
+def parity_repair(revision=0, eco=0):
+    s = Scenario("parity_repair", MIDDLE_SWITCHES, revision, eco)
     rng = random.Random(71)
     three, seven, spare = 0x03, 0x07, 0xC4
     context_three = routed(rng, seven)
@@ -540,8 +544,8 @@ def parity_repair(revision=0):
     return s
 
 
-def xrst(revision=0):
-    s = Scenario("xrst", MIDDLE_SWITCHES, revision)
+def xrst(revision=0, eco=0):
+    s = Scenario("xrst", MIDDLE_SWITCHES, revision, eco)
     rng = random.Random(79)
     indices = [0x31, 0x62, 0x93]
     contexts, previous = {}, None
@@ -621,12 +625,16 @@ def xrst(revision=0):
     last = traffic(start_running(), 3)
     s.read(STATUS)
 
-    # xrst_n seen at the cfg edge that accepts a write: it is pending through the reset, answered SLVERR
-    # once, and has no effect after the release
+    # xrst_n seen at the cfg edge for which a write is offered. Release 1.3 accepts it there, keeps it pending
+    # through the reset and answers SLVERR once, with no effect. From ECO 2 the readies drop with xrst_n, so the
+    # write is held through the reset, then taken and done.
     accept = max(s.cursor, last + 30) + 8
     accept += accept % 2
     s.note(accept, 4)
-    s.write(PORT_DELAY_HI, packed_delays(delays)[1] ^ 0xFFFF_FFFF, at=accept)
+    if eco >= 2:
+        s.write(PORT_DELAY_HI, packed_delays(delays)[1] ^ 0xFFFF_FFFF, offered=accept, at=s.held_accept(accept + 20))
+    else:
+        s.write(PORT_DELAY_HI, packed_delays(delays)[1] ^ 0xFFFF_FFFF, at=accept)
     s.xrst(accept, accept + 20)
     release = accept + 20
     s.after(release + 40)
@@ -686,12 +694,15 @@ def xrst(revision=0):
     s.check_buffer(contexts[indices[0]])
     last = traffic(start_running(), 3)
     s.read(STATUS)
+    if eco >= 2:
+        s.after(last + 20)
+        xrst_ready(s)
     s.finish(last + 120)
     return s
 
 
-def axi_reset(revision=0):
-    s = Scenario("axi_reset", MIDDLE_SWITCHES, revision)
+def axi_reset(revision=0, eco=0):
+    s = Scenario("axi_reset", MIDDLE_SWITCHES, revision, eco)
     rng = random.Random(83)
     a, b, spare = 0x0A, 0xB0, 0x5C
     context_a = routed(rng, b)
@@ -771,8 +782,8 @@ def cfg_edge(edge):
     return edge + edge % 2
 
 
-def swap_count(revision=1):
-    s = Scenario("swap_count", MIDDLE_SWITCHES, revision)
+def swap_count(revision=1, eco=0):
+    s = Scenario("swap_count", MIDDLE_SWITCHES, revision, eco)
     rng = random.Random(97)
     a, b, c, bad = 0x14, 0x8A, 0xF1, 0x6D
     context_a = routed(rng, b)
@@ -888,8 +899,8 @@ def swap_count(revision=1):
     return s
 
 
-def swap_saturation(revision=1):
-    s = Scenario("swap_saturation", MIDDLE_SWITCHES, revision)
+def swap_saturation(revision=1, eco=0):
+    s = Scenario("swap_saturation", MIDDLE_SWITCHES, revision, eco)
     rng = random.Random(101)
     loop = 0x5B
     s.load(routed(rng, loop).words())
@@ -925,8 +936,8 @@ def swap_saturation(revision=1):
     return s
 
 
-def swap_reset(revision=1):
-    s = Scenario("swap_reset", MIDDLE_SWITCHES, revision)
+def swap_reset(revision=1, eco=0):
+    s = Scenario("swap_reset", MIDDLE_SWITCHES, revision, eco)
     rng = random.Random(103)
     indices = [0x19, 0xA7, 0x4E]
     contexts, previous = {}, None
@@ -1029,14 +1040,112 @@ def swap_reset(revision=1):
     return s
 
 
+def clear_counts(s):
+    s.write(SWAP_COUNT, 0)
+    s.write(MISSED_COUNT, 0)
+
+
+def read_counts(s, edge):
+    s.after(edge)
+    s.read(SWAP_COUNT)
+    s.read(MISSED_COUNT)
+    s.read(STATUS)
+
+
+def marker_delay_raised(s, low=18, high=59):
+    """MARKER_DELAY raised from low to high with markers in the delay line (ECO 2)."""
+    # offsets 0, so every port switches at the marker's own word
+    s.note(s.cursor, 30)
+    for group in range(8):
+        s.write(GROUP_OFFSET + 4 * group, 0)
+    s.write(PORT_DELAY_LO, 0)
+    s.write(PORT_DELAY_HI, 0)
+    s.write(MARKER_DELAY, low)
+    clear_counts(s)
+
+    # Two markers swap at b + low + 3. The write acts while the second is still in the line, where release 1.3
+    # moved its tap over it and swapped once more at b + high + 3.
+    first = s.cursor + 60
+    second = first + 60
+    acting = second + (low + high + 3) // 2
+    acting += 1 - acting % 2
+    s.marker(first)
+    s.marker(second)
+    s.note(acting, 31)
+    s.write(MARKER_DELAY, high, at=acting - 1)
+    read_counts(s, second + high + 12)
+
+    # the last marker before the write keeps low, one in flight keeps low, the one at the write's edge takes high
+    s.write(MARKER_DELAY, low)
+    clear_counts(s)
+    acting = cfg_edge(s.cursor + 70) + 1
+    s.note(acting, 32)
+    for edge in (acting - 2 - low // 2, acting - 1, acting):
+        s.marker(edge)
+    s.write(MARKER_DELAY, high, at=acting - 1)
+    read_counts(s, acting + high + 12)
+
+
+def marker_delay_lowered(s, high=59, low=18):
+    """MARKER_DELAY lowered from high to low past markers in flight (ECO 2)."""
+    # A marker sampled before the write keeps high, so release 1.3 lost it: its tap moved behind the marker.
+    # One sampled at the write's edge takes low and acts before it.
+    s.note(s.cursor, 40)
+    s.write(MARKER_DELAY, high)
+    clear_counts(s)
+    acting = cfg_edge(s.cursor + 60) + 1
+    early = acting - (high + 2) // 2
+    s.marker(early)
+    s.marker(acting)
+    s.write(MARKER_DELAY, low, at=acting - 1)
+    read_counts(s, early + high + 12)
+
+    # A marker with the new delay that lands on an earlier one (gap 0) acts at the next free edge and is missed,
+    # as is one that lands 1 or 2 cycles after the swap. In a train each marker takes the edge after the last one,
+    # and all are missed, since every missed marker fetches again.
+    for number, gaps in enumerate(((0,), (1,), (2,), (3,), (0, 1, 2))):
+        s.write(MARKER_DELAY, high)
+        clear_counts(s)
+        acting = cfg_edge(s.cursor + 60) + 1
+        early = acting - (high + 2) // 2
+        landing = early + high + 3
+        s.note(acting, 41 + number)
+        s.marker(early)
+        for gap in gaps:
+            s.marker(landing - low - 3 + gap)
+        s.write(MARKER_DELAY, low, at=acting - 1)
+        read_counts(s, landing + len(gaps) + 12)
+
+
+def xrst_ready(s, fall_ps=225):
+    """Readies raised at the cfg edge before xrst_n falls: nothing is taken until the reset is over (ECO 2)."""
+    # xrst_n falls fall_ps after the cfg edge at which the readies rose, or after the mid edge that follows
+    for number, (kind, after_mid) in enumerate((("write", False), ("read", False), ("write", True), ("read", True))):
+        due = cfg_edge(s.cursor + 12)
+        low = due if after_mid else due - 1
+        high = due + 20
+        s.note(due, 30 + number)
+        s.xrst(low, high, fall_ps)
+        if kind == "write":
+            s.write(MARKER_DELAY, 12 + number, offered=due, at=s.held_accept(high))
+            s.read(MARKER_DELAY)
+        else:
+            s.read(INFO, offered=due, at=s.held_accept(high))
+        s.after(high + 40)
+
+
 RELEASED = (workload, deskew, switch_point, registers, context_access, status_clear, parity_repair, xrst, axi_reset)
 REVISION_ONE = (swap_count, swap_saturation, swap_reset)
+ECO_TWO = (switch_point, xrst)
 
 
 def main(arguments):
     parser = argparse.ArgumentParser(description="Writes the testbench's program and context files.")
     parser.add_argument("--revision", type=int, default=0,
                         help="INFO.REVISION of the design under test; 1 adds SWAP_COUNT and its runs")
+    parser.add_argument("--eco", type=int, default=0,
+                        help="2 for ECO 2's marker delay line and AXI readies, which leave INFO.REVISION as it is; "
+                             "writes the runs that ECO 2 extends unless names are given")
     parser.add_argument("--out", type=Path, default=CASES, help="folder for the NAME_program.hex and NAME_contexts.hex")
     parser.add_argument("names", nargs="*")
     options = parser.parse_args(arguments)
@@ -1047,9 +1156,14 @@ def main(arguments):
     if options.revision:
         header = (f"// generated by make eco{options.revision}-cases (model/make_cases.py --revision {options.revision}) "
                   f"from the reference model in model/; do not edit")
+    names = options.names or list(runs)
+    if options.eco >= 2:
+        header = (f"// generated by make eco{options.eco}-cases (model/make_cases.py --revision {options.revision} "
+                  f"--eco {options.eco}) from the reference model in model/; do not edit")
+        names = options.names or [function.__name__ for function in ECO_TWO]
     options.out.mkdir(parents=True, exist_ok=True)
-    for name in options.names or runs:
-        scenario = runs[name](options.revision)
+    for name in names:
+        scenario = runs[name](options.revision, options.eco)
         model = simulate(scenario)
         program = program_lines(scenario, model, header)
         (options.out / f"{name}_program.hex").write_text("\n".join(program) + "\n")

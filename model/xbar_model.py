@@ -19,6 +19,11 @@ GROUP_OFFSET, PORT_DELAY_LO, PORT_DELAY_HI, CTX_BUFFER = 0x040, 0x060, 0x064, 0x
 # from revision 1 (release 1.3): INFO.REVISION and SWAP_COUNT
 SWAP_COUNT = 0x024
 
+# From ECO 2 the AXI readies are low from the fall of xrst_n. After the release the cfg side's reset ends at the
+# third cfg edge, the command gate opens at the next xclk edge and the readies rise at the cfg edge after it, so a
+# transfer still offered is taken this many xclk cycles after the first cfg edge that sees xrst_n high.
+HELD_ACCEPT = 8
+
 # output expectations at one sample edge
 ZERO, DATA, ANY, RANGE = 0, 1, 2, 3
 
@@ -69,9 +74,10 @@ class Uncertain:
 
 
 class XbarModel:
-    def __init__(self, middle_switches=15, revision=0):
+    def __init__(self, middle_switches=15, revision=0, eco=0):
         self.middle_switches = middle_switches
         self.revision = revision
+        self.eco = eco
         self.memory = [None] * CONTEXTS
         self.buffer = [None] * WORDS
         self.routes = {}
@@ -244,7 +250,7 @@ class XbarModel:
         parity_failure = None
         busy = False
 
-        if marker:
+        if marker and self.eco < 2:
             self.swaps[edge + self.marker_delay + 3] = edge
         if edge in self.swaps:
             del self.swaps[edge]
@@ -281,8 +287,20 @@ class XbarModel:
                 parity_failure = index
                 self.events.append((edge, "parity", index))
 
+        # a fetch makes the shadow invalid at the edge at which the memories take its index
+        if busy:
+            self.shadow_valid = False
+
         for transfer in pulse.get("transfers", []):
             self._write(transfer, edge, pulse)
+
+        # From ECO 2 a marker takes the delay in force at its own edge, a write acting there included, and acts at
+        # the first edge from edge + delay + 3 at which no marker sampled earlier acts.
+        if marker and self.eco >= 2:
+            act = edge + self.marker_delay + 3
+            while act in self.swaps:
+                act += 1
+            self.swaps[act] = edge
 
         if parity_failure is not None:
             self.parity_error = True
