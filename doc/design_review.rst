@@ -216,9 +216,14 @@ plan (Speed grade 1.1 GHz). Testbench runs are named by their plusargs.
        the write-ready term of the AXI4-Lite slave.
      - low
      - None needed in the design. With ``test_mode`` low no pin sequence
-       shows it, because ``cfg_core_reset`` already holds the readies low in
-       the only cycle in which ``command_open`` is low at a cfg_clk edge.
-       With ``test_mode`` high the command gate never opens, the slave
+       shows it. ``command_open`` is low at a cfg_clk edge only from the fall
+       of ``xrst_n`` until the cfg_clk edge after the command gate opens
+       again. At the first cfg_clk edge after the fall ``cfg_core_reset`` is
+       still low, so the mutant can set ``write_ready`` there, but
+       ``cfg_core_reset`` rises at that edge, masks ``axi_awready`` and
+       ``axi_wready``, and clears the register at the next edge. At every
+       later such edge ``cfg_core_reset`` is already high and holds the
+       register clear. With ``test_mode`` high the command gate never opens, the slave
        accepts no transfer, and the mutant would raise ``axi_awready``; the
        Interface document does not define AXI4-Lite use in test mode.
      - ``make formal``: an equivalence proof of the slave and the mutant at

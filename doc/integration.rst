@@ -472,8 +472,9 @@ glitches, and xclk must run for a reset to reach the registers.
    * - ``xrst_n``
      - The xclk domain, the registers and the sequencer are reset, and
        ``out_data`` drives zero. cfg_clk keeps running. A transfer that the
-       AXI4-Lite slave had accepted completes with SLVERR, and no new one is
-       accepted until the reset is over. The contexts are neither written nor
+       AXI4-Lite slave accepted and had not carried out by the reset completes
+       with SLVERR (the Interface, section Resets), and none is accepted after
+       the first cfg_clk edge after the fall until the reset is over. The contexts are neither written nor
        read, so they survive while the supply stays up.
    * - ``axi_aresetn``
      - Only the AXI4-Lite interface state is reset, and every AXI valid and
@@ -495,10 +496,11 @@ is active, and a routed port carries undefined words until 64 cycles after
 After power-up either reset can be asserted and released alone, at any time
 and in any order with the other. A master that gets SLVERR on ``CTX_COMMIT``
 during an ``xrst_n`` reset must treat the outcome as unknown and commit again.
-After both have been low, the divider restarts in a known phase when either
-is released, and a master on a divided clock must align again from
-``cfg_clk_phase``. The outcome at each register and each transfer in flight is
-given in the Interface document (section Resets).
+After both have been low, the fifth xclk edge after either is released is the
+first cfg_clk edge, with ``cfg_clk_phase`` high in that cycle, and a master on
+a divided clock must align again from ``cfg_clk_phase``. The outcome at each
+register and each transfer in flight is given in the Interface document
+(section Resets).
 
 Scan
 ----

@@ -138,13 +138,15 @@ the aligned word entered the ingress stage, at edge n + 4 + G + P. An output
 port whose enable is clear drives zero. An output port whose egress select is
 ``MIDDLE_SWITCHES`` or more also drives zero.
 
-A write to ``GROUP_OFFSET`` acts at its mid edge, and the read address uses the
-new offset from that edge on. The words of that group are undefined for the
-next 64 cycles. A write to ``PORT_DELAY`` acts at its mid edge in the same way,
-and only the words of that port already in its delay line are skipped or
-repeated. ``out_data`` drives zero until a context is active. The deskew
-memories are not cleared by reset, so a routed port carries undefined words
-until 64 cycles have passed after ``xrst_n`` is released.
+A write to ``GROUP_OFFSET`` that acts at mid edge W changes the read address
+from that edge on. The output ports routed from that group carry undefined
+words after edges W to W + 63, and exact words after each later edge. A
+write to ``PORT_DELAY`` that acts at mid edge W is taken by the ingress stage
+from edge W + 1, so the first word with the new delay appears on ``out_data``
+after edge W + 4. Only the words of that port already in its delay line are
+skipped or repeated. ``out_data`` drives zero until a context is active. The
+deskew memories are not cleared by reset, so a routed port carries undefined
+words until 64 cycles have passed after ``xrst_n`` is released.
 
 Clos network
 ------------
@@ -313,7 +315,9 @@ Responses are OKAY except in these cases, which give SLVERR and change nothing:
 * a write to ``STATUS`` or ``INFO``
 * a write to ``GROUP_OFFSET`` whose value after the byte strobes is above 60
 * a write to ``CTX_COMMIT`` or ``CTX_READ`` with ``axi_wstrb[0]`` low
-* any transfer already accepted when ``xrst_n`` is asserted (see Resets)
+* a transfer accepted before ``xrst_n`` is asserted, or at the first cfg_clk
+  edge after, and not carried out by the first xclk edge after the assertion
+  (see Resets)
 
 A read with SLVERR returns zero data. ``GROUP_OFFSET`` is checked on bits 5:0
 only, and only when ``axi_wstrb[0]`` is high. A write to ``CTRL``,
@@ -332,22 +336,25 @@ AXI4-Lite transfers
 The slave handles one transfer at a time. It accepts a write when both
 ``axi_awvalid`` and ``axi_wvalid`` are high, raising ``axi_awready`` and
 ``axi_wready`` together for one cycle. The readies are registered, so a
-transfer is accepted one cfg_clk cycle after it is offered, and a new transfer
-is taken one cycle after the previous response. A read offered while a write
-has only its address valid is taken. It accepts a read when ``axi_arvalid``
-is high. When the slave is idle and a complete write and a read are offered at
-the same cfg_clk edge, the write is taken first, so the read returns the value
-after the write. The slave accepts nothing further until the response of the
+transfer offered to an idle slave is accepted one cfg_clk cycle after it is
+offered. The readies rise only at the cfg_clk edge after a response is taken,
+so a transfer that waits is taken two cfg_clk cycles after the previous
+response is taken. A read offered while a write has only its address valid is
+taken. It accepts a read when ``axi_arvalid`` is high. Whenever a complete
+write and a read are both offered, the write is taken first, so the read
+returns the value after the write. A read waits as long as complete writes
+keep coming. The slave accepts nothing further until the response of the
 current transfer has been taken (``axi_bready`` or ``axi_rready`` high with the
 valid).
 
 A register write accepted at cfg edge c takes effect at mid edge c + 1 xclk
 cycle, and ``axi_bvalid`` rises after cfg edge c + 2 xclk cycles at the
 earliest. A read accepted at cfg edge c samples the register at cfg edge c + 2
-xclk cycles and returns it with ``axi_rvalid``. A status bit that hardware sets
-in the xclk cycle of a clear wins: the clear has no effect on that event
-(``PARITY_STATUS`` keeps ERROR and takes the new index, ``MISSED_COUNT`` or
-``SWAP_COUNT`` becomes 1).
+xclk cycles and returns it with ``axi_rvalid``. ``SWAP_COUNT`` counts at the
+swap edge, ``MISSED_COUNT`` at the edge at which the marker acts, and
+``PARITY_STATUS`` is set at the edge at which the shadow is loaded. A clear
+whose mid edge is that edge has no effect on the event (``PARITY_STATUS`` keeps
+ERROR and takes the new index, ``MISSED_COUNT`` or ``SWAP_COUNT`` becomes 1).
 
 Context buffer and context memories
 -----------------------------------
@@ -372,7 +379,11 @@ Sequencer
 
 The sequencer moves through a chain of contexts, one per barrier marker.
 
-1. Setting ``CTRL.RUN`` (0 to 1) starts a fetch of ``START_CONTEXT``.
+1. Setting ``CTRL.RUN`` (0 to 1) starts a fetch of ``START_CONTEXT``, which
+   the memories take at the edge after the write's mid edge W. A marker that
+   acts at W is ignored and not counted. With a good context and no other
+   marker, a marker that acts at W + 1 or W + 2 is missed and one that acts at
+   W + 3 swaps.
 2. A fetch presents its index to the four context memories, which take it at
    one xclk edge, and loads the shadow set from their read data at the next
    edge. The shadow is valid when all sixteen words have
@@ -388,32 +399,49 @@ The sequencer moves through a chain of contexts, one per barrier marker.
    context repaired by software over ``CTX_COMMIT`` is taken at the next
    marker.
 
-The shadow is valid again two xclk edges after a swap, so markers must be at
-least 3 cycles apart. A marker that comes earlier is
-missed as in step 4.
+With RUN set, a marker swaps if the shadow is valid in the cycle in which it
+acts, and is missed as in step 4 otherwise. The shadow is valid again two xclk
+edges after a swap, so markers must be at least 3 cycles apart for every
+marker to swap.
 
 ``STATUS.SHADOW_CONTEXT`` is the index of the last fetch, whether or not it
-has completed. ``STATUS.ACTIVE_VALID`` and ``ACTIVE_CONTEXT`` change only at a
-swap or a reset. A fetch makes the shadow invalid at the edge at which the
-memories take its index, so a marker in the following cycle is missed, while a
-marker in the cycle in which the index is presented still swaps the old shadow.
+has completed, and changes at the edge at which the memories take the index
+(for a successor, the edge after the swap). ``STATUS.ACTIVE_VALID`` and
+``ACTIVE_CONTEXT`` change only at a swap or a reset. A fetch makes the shadow
+invalid at the edge at which the memories take its index, so a marker in the
+following cycle is missed, while a marker in the cycle in which the index is
+presented still swaps the old shadow.
 
 Clearing ``CTRL.RUN`` stops the sequencer at the mid edge of the write. A marker
 already registered in the cycle that ends at that mid edge still acts, but no
-fetch follows it. The
-active set stays as it is and keeps routing, the shadow is made invalid, and
-markers are ignored and not counted while RUN is clear. Setting RUN again
-starts a fetch of ``START_CONTEXT``, which the next marker swaps in.
+fetch follows it. The active set stays as it is and keeps routing, the shadow
+is made invalid, and markers are ignored and not counted while RUN is clear. A
+fetch whose index the memories take at that mid edge still completes
+(``SHADOW_CONTEXT``, and ``PARITY_STATUS`` for a bad word), but the shadow
+stays invalid. Setting RUN again starts a fetch of ``START_CONTEXT``, which
+the next marker swaps in.
 
 Barrier marker and switch point
 -------------------------------
 
-``in_barrier`` is registered at the pin at the same edge as ``in_data``. It is
-then delayed by ``MARKER_DELAY`` + 1 cycles in a 64-flop shift register and
-registered in the marker copies, and the swap happens at the next edge. A
-marker sampled at edge b therefore swaps at edge b + D + 3, and the first words
+``in_barrier`` is registered at the pin at the same edge as ``in_data``. The
+marker then enters a 64-flop line at the slot given by ``MARKER_DELAY`` and
+moves down one slot per cycle, so it leaves the line D + 1 cycles after it was
+registered at the pin. It is registered in the marker copies and acts at the
+next edge. A marker sampled at edge b therefore acts at edge b + D + 3,
+where it swaps or is missed (see Sequencer). After a swap the first words
 routed by the new context are those that the ingress stage captures at edge
 b + D + 4.
+
+A write to ``MARKER_DELAY`` that acts at mid edge W applies to markers sampled
+at edge W and later. A marker sampled earlier still acts at b + D + 3 with the
+delay that was in force when it was sampled. Where a lowered delay would bring
+a marker to the edge at which a marker sampled earlier acts, the later marker
+acts at the next edge at which no other marker acts, so that each marker acts
+once. A marker that a lowered delay brings within 3 cycles of a swap is missed
+as in step 4, and the chain then stays one context behind. Software that lowers
+``MARKER_DELAY`` while markers are sent waits D + 1 cycles after the last
+marker sampled with the old delay D, or checks ``MISSED_COUNT`` afterwards.
 
 A port with offsets G and P whose word is sampled at edge n enters the ingress
 stage at edge n + 4 + G + P. With ``MARKER_DELAY`` = G + P, the word sampled in
@@ -432,9 +460,10 @@ Resets
    * - ``xrst_n`` low
      - The xclk domain is reset. ``out_data`` drives zero, the active set is
        disabled, the sequencer stops, and every register except
-       ``CTX_BUFFER`` returns to its reset value. cfg_clk keeps running. The
-       AXI slave holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low
-       and completes every transfer that it had already accepted with SLVERR.
+       ``CTX_BUFFER`` returns to its reset value. cfg_clk keeps running. From
+       the first cfg_clk edge after the fall the AXI slave holds
+       ``axi_awready``, ``axi_wready`` and ``axi_arready`` low, and it answers
+       the transfers that it had already accepted as given below.
        A response already waiting stays valid until it is taken.
    * - ``axi_aresetn`` low
      - The AXI handshake state, pending commands and any transfer in flight are
@@ -443,19 +472,28 @@ Resets
        either done in full before the reset or not at all.
    * - both low
      - As both rows above, with every AXI valid and ready output low. cfg_clk
-       also stops low, and the divider restarts in a known phase when either
-       reset is released. ``cfg_clk_phase`` is low while cfg_clk is stopped.
+       also stops low, and ``cfg_clk_phase`` is low while cfg_clk is stopped.
+       The fifth xclk edge after either reset is released is the first cfg_clk
+       edge, with ``cfg_clk_phase`` high in that cycle.
    * - pass-through
      - has no reset. ``pt_out`` follows ``pt_in`` two pt_clk cycles later.
 
 The reset is seen by each domain at its first clock edge after ``xrst_n`` falls
-(the xclk registers are cleared from the following edge on). A register write
-whose mid edge is that first xclk edge is still carried out and answered OKAY,
-and its effect is then cleared by the reset with the rest of the register state.
-Whether a transfer counts as accepted is decided at cfg edges. A command that
-the xclk side carried out at the mid edge just before the reset was seen can
-still be answered with SLVERR, so software treats an SLVERR on
-``CTX_COMMIT`` during a reset as an unknown outcome and commits again. If
+(the xclk registers are cleared from the following edge on). The readies for a
+cfg_clk edge are raised at the edge before and must be valid at the pins half a
+cfg_clk cycle ahead (the AXI4-Lite output delay in the Plan), so a fall
+of ``xrst_n`` cannot withdraw them without the master and the block disagreeing
+on the handshake. A transfer whose readies rose at the last cfg_clk edge before
+the fall is therefore accepted at the first cfg_clk edge after it, is not
+carried out, and is answered SLVERR. From that edge on no transfer is
+accepted, and a transfer offered then is accepted once the reset is over. A
+register write whose mid edge is that first xclk edge is
+still carried out and answered OKAY, and its effect is then cleared by the
+reset with the rest of the register state. A ``CTX_COMMIT`` or ``CTX_READ``
+that loses that edge to a fetch is not carried out. A read whose sample edge is
+the first xclk edge after ``xrst_n`` falls returns the value before the reset
+with OKAY, and a read sampled later is answered SLVERR. A write still waiting
+for its mid edge after that first edge is answered SLVERR. If
 ``axi_aresetn`` falls in the xclk cycle in which a command acts, the command is
 done in full and its response is lost with the rest of the AXI state.
 

@@ -252,10 +252,13 @@ Barrier marker and switch point
 -------------------------------
 
 The marker lane is deskewed like a data lane. ``in_barrier`` is registered at
-the pin at the same edge b as ``in_data`` and shifted through a 64-flop shift
-register. A 64:1 select picks the output of flop D (D = ``MARKER_DELAY``), so
-the marker leaves the select D + 1 cycles after the pin register. The marker
-copies capture it at edge b + D + 2, and the swap loads the active flops at
+the pin at the same edge b as ``in_data`` and enters a 64-flop line at slot D
+(D = ``MARKER_DELAY``). The line moves one slot a cycle toward slot 0, so the
+marker leaves it D + 1 cycles after the pin register, and a later write of
+``MARKER_DELAY`` does not move a marker already in the line. A marker that a
+lowered D would put on a slot already taken takes the lowest free slot above
+it. Slot 63 is always free after the shift, so no marker is lost. The marker
+copies capture the marker at edge b + D + 2, and the swap loads the active flops at
 edge b + D + 3. The aligned word that ``ing_q`` captures at edge b + D + 4 is
 the first one routed by the new context.
 
@@ -644,7 +647,7 @@ Sizes and margins
      - two stages of 320
    * - marker delay
      - 64
-     - shift register, D from 0 to 63
+     - marker line, D from 0 to 63
    * - control
      - about 500
      - registers, AXI4-Lite interface, sequencer, pointers, marker copies
