@@ -8,8 +8,8 @@ case showed, with its severity, the change made to the plan, and the testbench
 run or flow run that covers it. Rows R13 to R16 came from a second reading of
 the changed plan. Rows R17 and R18 are changes made after the RTL existed,
 checked the same way, rows R21 to R24 came from the review of release
-1.2 before ECO 1, and rows R25 to R29 from the review of the 1.1 GHz grade's
-plan (Speed grade 1.1 GHz). Testbench runs are named by their plusargs.
+1.2 before ECO 1, rows R25 to R29 from the review of the 1.1 GHz grade's
+plan (Speed grade 1.1 GHz), and rows R30 to R32 from the review of ECO 2. Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +321,46 @@ plan (Speed grade 1.1 GHz). Testbench runs are named by their plusargs.
        1.112 ns, both within sign-off's 1% of the stated periods.
      - A Verilator run of the bench's clock statement (1.112 ns) and
        sign-off's bench check on the grade (16 items).
+   * - R30
+     - ECO 2, readies masked by the asynchronous copy of the cfg core reset
+       (the change first proposed for a transfer accepted after ``xrst_n``
+       falls): the readies for cfg edge C1 are raised at C0 and must be valid
+       at the pins 1,000 ps before C1. If ``xrst_n`` falls within about
+       836 ps before C1, the readies drop at the pins too late for a master
+       with the full output budget, which completes the handshake, while the
+       block's accept term is already masked. No response ever comes, and
+       the master waits for ever.
+     - high
+     - Not built. The slave keeps its synchronous readies, masked from the
+       first cfg_clk edge after the fall. A transfer whose readies rose at
+       the last cfg_clk edge before the fall is accepted at the next one,
+       is not carried out and is answered SLVERR, as the Interface states
+       (section Resets). No signal launched after the readies rise can
+       withdraw them in time without splitting the handshake.
+     - ``+test=xrst +cases=eco2``, and ``make eco2-ready``, which runs the
+       asynchronous-mask expectations and fails on the block as a listed
+       miss.
+   * - R31
+     - ECO 2 marker line: with ``MARKER_DELAY`` lowered from 40 to 10 while
+       markers sampled at edges 100 and 132 are in flight, marker 100 swaps
+       at 143 and marker 132 acts at 145, two cycles later, and is missed.
+       The chain then stays one context behind. Two markers brought to the
+       same edge are placed on consecutive edges, and the second is missed.
+     - medium
+     - None in the design, because every marker acts exactly once and
+       ``MISSED_COUNT`` shows the miss. The Interface states the rule and
+       that software lowering the delay waits D + 1 cycles after the last
+       marker sampled with the old delay D.
+     - ``+test=switch_point +cases=eco2`` (raised and lowered delays with
+       markers in flight, markers on the same edge and 1 to 3 cycles after
+       an earlier one, a train of three).
+   * - R32
+     - ECO 2: the reference model applied a write of ``MARKER_DELAY`` after
+       scheduling a marker sampled at the write's mid edge, and kept one
+       swap per edge, so a marker on the edge of an earlier one vanished
+       from the expected results.
+     - medium
+     - The model applies that edge's write first and places a colliding
+       marker on the next free edge, as the RTL does.
+     - ``model/check_model.py`` (marker line check) and the bench cases
+       that the model writes.

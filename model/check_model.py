@@ -215,9 +215,29 @@ def marker_line():
     expect(swaps == [203, 208, 215] and missed == [210, 212], f"refetch: swaps {swaps}, missed {missed}")
 
 
+def reset_handshake():
+    """A write taken at the first cfg edge after xrst_n falls is not done, and one at the next cfg edge is an error."""
+    # xrst_n first sampled low at the mid edge before the write's edge, or at that edge
+    for low in (99, 100):
+        model = XbarModel(revision=1, eco=2)
+        write = Transfer("write", MARKER_DELAY, 12, accept=100)
+        for edge in range(140):
+            model.clock(edge, low <= edge < 120, False, [write] if edge == 100 else [])
+        expect(write.interrupted == "xrst" and model.marker_delay == 0,
+               f"xrst_n low from edge {low}: write {write.interrupted}, MARKER_DELAY {model.marker_delay}")
+    model = XbarModel(revision=1, eco=2)
+    late = Transfer("write", MARKER_DELAY, 12, accept=102)
+    try:
+        for edge in range(110):
+            model.clock(edge, 99 <= edge < 120, False, [late] if edge == 102 else [])
+        expect(False, "a write taken at the second cfg edge after xrst_n falls is accepted")
+    except ValueError:
+        pass
+
+
 def main():
     for test in (strictly_nonblocking, rearrangeable, fan_out, context_format, words, switch_point, clears, saturation,
-                 swap_count, marker_line):
+                 swap_count, marker_line, reset_handshake):
         before = len(failures)
         test()
         print(f"{test.__name__}: {'ok' if len(failures) == before else 'FAILED'}")

@@ -19,9 +19,9 @@ GROUP_OFFSET, PORT_DELAY_LO, PORT_DELAY_HI, CTX_BUFFER = 0x040, 0x060, 0x064, 0x
 # from revision 1 (release 1.3): INFO.REVISION and SWAP_COUNT
 SWAP_COUNT = 0x024
 
-# From ECO 2 the AXI readies are low from the fall of xrst_n. After the release the cfg side's reset ends at the
-# third cfg edge, the command gate opens at the next xclk edge and the readies rise at the cfg edge after it, so a
-# transfer still offered is taken this many xclk cycles after the first cfg edge that sees xrst_n high.
+# A transfer offered while xrst_n is low is held. After the release the cfg side's reset ends at the third cfg
+# edge, the command gate opens at the next xclk edge and the readies rise at the cfg edge after it, so the transfer
+# is taken this many xclk cycles after the first cfg edge that sees xrst_n high.
 HELD_ACCEPT = 8
 
 # output expectations at one sample edge
@@ -87,6 +87,7 @@ class XbarModel:
         self.events = []
         self.in_reset = False
         self.reset_sampled = False
+        self.fall_edge = None
         self._routed = None
         self._routes = (None,) * PORTS
         self._reset_domain()
@@ -226,6 +227,8 @@ class XbarModel:
         # so the registers it clears are reset from the second such edge on
         first_low = reset_low and not self.reset_sampled and not self.in_reset
         self.reset_sampled = reset_low
+        if first_low:
+            self.fall_edge = edge
         if reset_low and not first_low:
             if not self.in_reset:
                 self.resets.append([edge, None])
@@ -236,8 +239,12 @@ class XbarModel:
                     self.command[2].interrupted = "xrst"
             self.in_reset = True
             self._reset_domain()
+            # The readies of the first cfg edge after the fall rose before it, so a transfer is still taken there.
+            # It is not carried out and is answered SLVERR.
             for transfer in accepted:
-                raise ValueError(f"transfer at 0x{transfer.address:03x} accepted at edge {edge} while xrst_n is low")
+                if edge != self.first_cfg_edge():
+                    raise ValueError(f"transfer at 0x{transfer.address:03x} accepted at edge {edge} while xrst_n is low")
+                transfer.interrupted = "xrst"
             self._record(edge)
             return
         if self.in_reset:
@@ -342,6 +349,10 @@ class XbarModel:
                 transfer.response = self.write_response(transfer)
                 self.pulses.setdefault(edge + 1, {}).setdefault("transfers", []).append(transfer)
         self._record(edge)
+
+    def first_cfg_edge(self):
+        """The first cfg edge after the last fall of xrst_n."""
+        return self.fall_edge + self.fall_edge % 2
 
     def _record(self, edge):
         if self.active is not self._routed:

@@ -336,3 +336,14 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of every re
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "every register is 32 bits wide and address bits 1:0 are ignored, as the interface specification states"
+
+# release 1.2's outline, so that the abstract, pins and bump plan stay those of the released block
+[[goal]]
+figure = "die_width_um"
+min = 216.431
+max = 216.433
+
+[[goal]]
+figure = "die_height_um"
+min = 136.079
+max = 136.081
