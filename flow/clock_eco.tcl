@@ -4,7 +4,8 @@
 # A round (CLOCK_ECO_ROUND = 1, 2, ...) reads the routed database with its extracted wires (the
 # route stage's in round 1, the clock ECO's after that) and first tries the threshold voltages of
 # the branch's two buffers, which keeps every footprint and wire. A branch that stays more than
-# reroute_margin from its plan is changed: a late branch takes the tap one level up the tree
+# reroute_margin from its plan (the tolerance, in the last round that may change cells) is
+# changed: a late branch takes the tap one level up the tree
 # (its feed buffer moves onto the input net of the buffer that drove it) when that gains enough,
 # and a repeater halfway along its last net otherwise; an early one gets a buffer in front of its
 # memory buffer. The round then legalizes new cells with every other cell locked, routes the
@@ -66,6 +67,10 @@ set dbu [$block getDbUnitsPerMicron]
 set planned_offset -60.0
 set tolerance 15.0
 set reroute_margin 10.0
+
+# No round checks a change made in the last round that may make one, and a repeater can make a
+# branch later, so that round changes only a branch outside the tolerance.
+set change_margin [expr {$round == $rounds ? $tolerance : $reroute_margin}]
 set repeater_cell BUFx16f_ASAP7_75t_SL
 set delay_cell BUFx4f_ASAP7_75t_R
 
@@ -139,7 +144,7 @@ foreach branch $branches {
     }
     set after [offset $pins]
     if {abs($after - $planned_offset) > $tolerance} { incr misses }
-    if {!$last && abs($after - $planned_offset) > $reroute_margin} {
+    if {!$last && abs($after - $planned_offset) > $change_margin} {
         lappend corrections [list $stem_name {*}$buffers [expr {$after > $planned_offset ? "late" : "early"}] \
             [expr {$after - $planned_offset}]]
     }

@@ -62,12 +62,12 @@
     "plusargs": [
       "+test=workload +cases=eco1 +pt_period_ns=1.111",
       "+test=deskew +cases=eco1 +pt_period_ns=1.111",
-      "+test=switch_point +cases=eco1 +pt_period_ns=1.111",
+      "+test=switch_point +cases=eco2 +pt_period_ns=1.111",
       "+test=registers +cases=eco1 +pt_period_ns=1.111",
       "+test=context_access +cases=eco1 +pt_period_ns=1.111",
       "+test=status_clear +cases=eco1 +pt_period_ns=1.111",
       "+test=parity_repair +cases=eco1 +pt_period_ns=1.111",
-      "+test=xrst +cases=eco1 +pt_period_ns=1.111",
+      "+test=xrst +cases=eco2 +pt_period_ns=1.111",
       "+test=axi_reset +cases=eco1 +pt_period_ns=1.111",
       "+test=swap_count +cases=eco1 +pt_period_ns=1.111",
       "+test=swap_saturation +cases=eco1 +pt_period_ns=1.111",

@@ -6,7 +6,7 @@ patience = 3
 [vars]
 stage = "final"
 
-# the grade's own synthesis and layout, from release 1.3's RTL
+# the grade's own synthesis and layout, from ECO 2's RTL inside release 1.2's outline
 [files]
 synth = "build/xbar_1100/orfs/results/asap7/xbar/base/1_2_yosys.v"
 odb = "build/xbar_1100/flow/$stage.odb"
