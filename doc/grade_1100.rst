@@ -1,12 +1,12 @@
 Speed grade 1.1 GHz
 ===================
 
-The 1.1 GHz grade (configuration ``xbar_1100``) is release 1.3's block built
-again from synthesis for the faster part of the switch chip, whose backplane
-runs xclk at 1.1 GHz. It takes the same place on the chip and has the same
-neighbours, so its ports, pin sides, die, port budgets in ps, corners and
-limits are those of the 1.0 GHz block (Plan, section Targets). Only the
-clocks below change. Release 1.3 stays the 1.0 GHz part.
+The 1.1 GHz grade (configuration ``xbar_1100``) is ECO 2's RTL built again
+from synthesis for the faster part of the switch chip, whose backplane runs
+xclk at 1.1 GHz. The 1.0 GHz part is ECO 2 (configuration ``xbar_eco2``). The
+grade takes the same place on the chip and has the same neighbours, so its
+ports, pin sides, die, port budgets in ps, corners and limits are those of
+the 1.0 GHz block (Plan, section Targets). Only the clocks below change.
 
 .. list-table::
    :header-rows: 1
@@ -33,12 +33,14 @@ clocks below change. Release 1.3 stays the 1.0 GHz part.
      - 10,000 ps
      - mode ``shift``
 
-The RTL, the testbench and the test cases are release 1.3's. The bench runs
-xclk at 0.909 ns and keeps pt_clk at 1.111 ns through the plusarg
-``+pt_period_ns``, which the grade's bench patch adds. At the bench's 1 ps
-time precision the half periods round to 455 and 556 ps, so the clocks run
-at 0.910 and 1.112 ns. One word per port per cycle is then 562.6 Gb/s against the goal of
-562.5 Gb/s, and the latency stays 8 cycles plus the programmed offsets.
+The RTL and the testbench are ECO 2's. The bench runs xclk at 0.909 ns and
+keeps pt_clk at 1.111 ns through the plusarg ``+pt_period_ns``, which the
+grade's bench patch adds to ECO 2's bench. The ``switch_point`` and ``xrst``
+runs read ECO 2's test cases (tests/cases/eco2), and every other run reads
+ECO 1's (tests/cases/eco1). At the bench's 1 ps time precision the half
+periods round to 455 and 556 ps, so the clocks run at 0.910 and 1.112 ns. One
+word per port per cycle is then 562.6 Gb/s against the goal of 562.5 Gb/s,
+and the latency stays 8 cycles plus the programmed offsets.
 
 The memories' power for the IR-drop and power checks scales with the clock:
 2.75 mW per deskew memory and 1.65 mW per context memory (assumed figures, as
@@ -242,8 +244,9 @@ own extraction. So the grade needs no change of RTL, floorplan, schedule or
 tree, and is built again from synthesis with the 1.0 GHz block's scripts at
 the grade's clocks, where repair works to the shorter period.
 
-The grade's own build gives these classes at global route, with the tree
-built to the schedule below and parasitics estimated from the global route:
+A build of the grade from release 1.3's RTL (run record "1.1 GHz grade")
+gives these classes at global route, with the tree built to the
+schedule below and parasitics estimated from the global route:
 
 .. list-table:: Worst slack by class, grade at global route
    :header-rows: 1
@@ -402,10 +405,11 @@ Floorplan, tree and flow
 The floorplan, pins, power grid, scan, tree, routing and ECO stages are the
 1.0 GHz block's scripts, unchanged. The grade runs them in a work area of its
 own (``build/xbar_1100/work``), where ``constraints/`` holds the grade's
-constraints, ``rtl/`` release 1.3's patched RTL, ``flow/config.mk`` the
-grade's synthesis settings and ``build/`` the grade's build folder. So each
-released stage keeps its inputs, and ``make`` reports release 1.2's and ECO
-1's stages unchanged.
+constraints, ``rtl/`` ECO 2's patched RTL (``build/eco2/rtl``),
+``flow/config.mk`` the grade's synthesis settings and ``build/`` the grade's
+build folder. ``flow/core_size.tcl`` gives the floorplan release 1.2's core
+of 214.272 x 133.920 um (3,968 sites by 496 rows), so the die is
+216.432 x 136.080 um, as for ECO 2.
 
 .. list-table::
    :header-rows: 1
@@ -419,14 +423,15 @@ released stage keeps its inputs, and ``make`` reports release 1.2's and ECO
      - ``constraints/xbar_1100/func.sdc`` and ``shift.sdc``: xclk 909 ps,
        reset bound 509 ps, the rest the same
    * - RTL
-     - ``rtl/`` (release 1.2), ECO 1 as a patch
-     - release 1.3's patched copy, synthesised afresh
+     - ``rtl/`` (release 1.2) with ECO 1's and ECO 2's patches, applied to a
+       copy and synthesised afresh
+     - ECO 2's patched copy, synthesised afresh
    * - synthesis
      - ABC mapped for 1,000 ps
      - ABC mapped for 909 ps (``grade/config.mk``)
    * - floorplan, pins, grid
-     - die 216.4 x 136.1 um
-     - the same scripts and die
+     - die 216.432 x 136.080 um, the core from ``flow/core_size.tcl``
+     - the same scripts and die, the core from ``flow/core_size.tcl``
    * - skew schedule
      - memories at -60 ps
      - the same
@@ -434,7 +439,9 @@ released stage keeps its inputs, and ``make`` reports release 1.2's and ECO
      - flow/ scripts
      - the same scripts
 
-The synthesised netlist at 909 ps has exactly the cells of the netlist at
-1,000 ps (46,999 cells, 13,057.6 um2), since ABC's delay script already maps
-for the shortest paths and its period only sets the target of the sizing
-passes, which changed no cell.
+The grade's netlist synthesised at 909 ps has exactly the cells of ECO 2's
+netlist synthesised at 1,000 ps (47,153 cells and 13,065.4 um2 in both
+synthesis reports, under build/xbar_1100 and build/eco2), and the two files
+differ only in the source paths of the ``src`` attributes. ABC's delay script
+already maps for the shortest paths, and its period only sets the target of
+the sizing passes, which changed no cell.

@@ -10,23 +10,40 @@ offsets from input pin to output pin. What is
 seen at the ports and registers is specified in the Interface document, and
 the pipeline, clocking and floorplan in the plan.
 
-Measured figures are those of release 1.2 (run 5), in which ``make signoff``
-rebuilt every stage and ran on a database built with the flow scripts of
-commit 29cf56c (see the release note). Sign-off figures come from ``signoff run signoff/xbar.toml`` on
-its final database, which gives SIGNOFF PASS, and clock figures from the
+The 1.0 GHz block is ECO 2 (configuration ``xbar_eco2``). Its RTL is release
+1.3's (release 1.2 with ECO 1) with one change of function: the barrier
+marker enters its 64-flop line at the slot given by ``MARKER_DELAY``, so a
+write of ``MARKER_DELAY`` does not make a marker in flight act twice or not at
+all (Interface, section Barrier marker and switch point). Its registers, ports
+and ``INFO.REVISION`` (1) are those of release 1.3. ECO 2 is laid out again
+from synthesis with the release's flow scripts and constraints inside release
+1.2's outline, so its die is 216.432 x 136.080 um, as in releases 1.2 and 1.3.
+``make eco2-handoff`` builds its GDS and views, and ``make signoff-eco2``
+runs sign-off and the project's checks on them. ``make signoff`` runs
+``signoff-eco2`` and ``signoff-1100`` (the 1.1 GHz grade), and ``make
+signoff-release`` and ``make signoff-eco1`` build and check releases 1.2 and
+1.3.
+
+Measured figures in these notes are those of release 1.2 (run 5), whose
+database was built with the flow scripts of commit 29cf56c (see the release
+note). Sign-off figures come from ``signoff run signoff/xbar.toml`` on its
+final database, which gives SIGNOFF PASS, and clock figures from the
 project's clock check (``make check-clocks``) on the same database with its
-SPEF at SS. Every target is met, and the sign-off pending list holds no
-sign-off item. Release 1.3 (release 1.2 with ECO 1) keeps these figures
-except where section Views of release 1.3 says otherwise.
-The pins (all but ``scan_out[0]``, 1.4 um further west in releases 1.0 to
-1.2) and the scan chain lengths are those of run 2, the run before the
-closure work; the stages that place them are unchanged since. In release 1.3
-scan chain 4 has 536 flops (520 before); chain 13 stays the longest with 610.
+SPEF at SS. Every target of release 1.2 is met, and the sign-off pending list
+holds no sign-off item for it. Release 1.3 keeps these figures except where
+section Views of release 1.3 says otherwise. ECO 2 is placed and routed
+afresh, so its timing, clock, power and drop figures differ from release
+1.2's path by path, and ``make signoff-eco2`` measures them against the same
+limits. The pins and the scan chain lengths given below are ECO 2's, from its
+abstract and its scan stitching stage.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final routed database.
+``make eco2-handoff`` builds the 1.0 GHz block's views from ECO 2's final
+routed database. It writes the GDS to build/eco2/flow/final.gds and the other
+views to build/eco2/flow/views, with the file names given in section Views of
+the 1.1 GHz grade.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -60,7 +77,8 @@ Hand-off views
        and ``pt_clk`` pins with the block's clock insertion included.
 
 Each view is checked against the layout or the block's own timing by ``make
-check-views`` (run record "Hand-off views").
+check-views`` (run record "Hand-off views"), which ``make signoff-eco2`` runs
+on ECO 2's views.
 
 Views of release 1.3
 --------------------
@@ -99,44 +117,81 @@ The new register is read by software at 0x024; no pin and no port timing
 budget changes, so a chip top that integrated release 1.2 takes release 1.3
 with its new GDS, netlist, parasitics and models.
 
+Views of ECO 2
+--------------
+
+The floorplan takes release 1.2's core (214.272 x 133.920 um, 3,968 sites by
+496 rows) from ``flow/core_size.tcl``, so ECO 2 is a new layout of the same
+outline. Against release 1.3's views:
+
+.. list-table:: ECO 2 against release 1.3
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - change
+   * - LEF
+     - The same outline and pin sides. The pins follow ECO 2's own placement,
+       so some lie at other places along their edge or on the other layer of
+       that edge (``in_barrier`` on M6 at y 120.5, against M4 at y 108.0 in
+       release 1.3).
+   * - netlist
+     - The same ports. The cells differ cell by cell, since the block is
+       synthesised, placed and routed afresh.
+   * - SDC
+     - Written from the same constraint files, so every clock, budget and
+       exception is the same. The reference register of each clock's port
+       budgets (the register nearest the clock's mean arrival) is chosen in
+       ECO 2's layout.
+   * - Liberty
+     - The same pins. The figures differ arc by arc.
+   * - SPEF
+     - Every net, since the block is routed afresh.
+
+No register, port or port timing budget changes, so a chip top that
+integrated release 1.3 takes ECO 2 with its new GDS, abstract, netlist,
+parasitics and models, and connects to the pins at the places of section
+Pins.
+
 Views of the 1.1 GHz grade
 --------------------------
 
-The 1.1 GHz grade (Speed grade 1.1 GHz) is a separate build of release
-1.3's RTL for an xclk of 909 ps, with its own netlist, layout and views;
-release 1.3 stays the 1.0 GHz part. ``make grade-handoff`` writes the grade's
-views to build/xbar_1100/flow/views, and ``make signoff-1100`` checks them as
-release 1.3's are checked. A chip top takes the views of the grade that it
-is built for, and never mixes them.
+The 1.1 GHz grade (Speed grade 1.1 GHz) is a separate build of ECO 2's RTL
+for an xclk of 909 ps, with its own netlist, layout and views. ``make
+grade-handoff`` writes the grade's GDS to build/xbar_1100/flow/final.gds and
+its views to build/xbar_1100/flow/views, and ``make signoff-1100`` checks them
+as ECO 2's are checked. A chip top takes the views of the grade that it is
+built for, and never mixes them.
 
 .. list-table:: Views by grade
    :header-rows: 1
    :widths: 30 35 35
 
    * - view
-     - 1.0 GHz (release 1.3)
+     - 1.0 GHz (ECO 2)
      - 1.1 GHz grade
    * - GDS
-     - build/eco1/final.gds
+     - build/eco2/flow/final.gds
      - build/xbar_1100/flow/final.gds
    * - LEF, netlist
-     - build/eco1/views/xbar.lef, xbar.v
+     - build/eco2/flow/views/xbar.lef, xbar.v
      - build/xbar_1100/flow/views/xbar.lef, xbar.v
    * - SPEF, late and early Liberty at SS, TT and FF
-     - build/eco1/views/xbar_SS.spef ..., xbar_SS.lib, xbar_SS_early.lib ...
+     - build/eco2/flow/views/xbar_SS.spef ..., xbar_SS.lib, xbar_SS_early.lib ...
      - build/xbar_1100/flow/views/ with the same names
    * - SDC for ``func`` and ``shift``
-     - build/eco1/views/xbar_func.sdc, xbar_shift.sdc (xclk 1,000 ps)
+     - build/eco2/flow/views/xbar_func.sdc, xbar_shift.sdc (xclk 1,000 ps)
      - build/xbar_1100/flow/views/xbar_func.sdc, xbar_shift.sdc (xclk 909 ps)
 
-The grades have the same pin sides, pin layers, power grid and port budgets
-in ps. The grade's die is 216.54 x 136.35 um against release 1.3's
-216.43 x 136.08 um, because the floorplan sizes the die from the synthesised
-cell area, so the two abstracts do not share one footprint and the pins lie
-at slightly different places; the chip must reserve the larger outline until
-the grade takes release 1.3's die. Their netlists differ cell by cell, since
-the grade is placed and routed afresh, and their models and constraints
-differ in the clock periods and in every arc.
+Both grades take the core from ``flow/core_size.tcl``, so their dies are the
+same (216.432 x 136.080 um) and the two abstracts share one footprint. Their
+abstracts have the same pins on the same layers, the same supply pins and the
+same obstructions, and every signal pin lies at the same place except 31 scan
+pins on the south edge (``scan_in[15:1]`` and ``scan_out[15:0]``), which
+follow each grade's own cell placement and lie up to 50.9 um apart. The
+grades have the same power grid and port budgets in ps. Their netlists differ
+cell by cell, since each grade is placed and routed afresh, and their models
+and constraints differ in the clock periods and in every arc.
 
 Timing models
 -------------
@@ -228,7 +283,7 @@ to south near the east edge. Pins on one layer are at least two routing
 tracks apart, which is 96 nm on M4 and M5 and 128 nm on M6 and M7. Port p of ``in_data`` and
 ``out_data`` is at bits 16p+15:16p.
 
-.. list-table:: Pins, run 2 (die 216.432 x 136.080 um, 1,810 signal pins)
+.. list-table:: Pins, ECO 2 (die 216.432 x 136.080 um, 1,810 signal pins)
    :header-rows: 1
    :widths: 26 8 8 10 48
 
@@ -240,15 +295,15 @@ tracks apart, which is 96 nm on M4 and M5 and 128 nm on M6 and M7. Port p of ``i
    * - ``in_data`` of ports 8r to 8r+7
      - 128 each
      - west
-     - M4, M6
+     - M4, M6 (r = 3 M4)
      - quarter r of the edge counted from the north, beside deskew memory
-       row r. y 108.3 to 120.6 (r = 0), 73.6 to 88.1, 42.2 to 54.3, 15.1 to
+       row r. y 107.6 to 123.4 (r = 0), 72.7 to 86.4, 42.3 to 54.7, 15.1 to
        27.3 (r = 3)
    * - ``xclk``, ``in_barrier``, ``xrst_n``
      - 3
      - west
-     - M4, M4, M6
-     - y 68.0, 108.0 and 119.7
+     - M4, M6, M6
+     - y 68.0, 120.5 and 115.9
    * - ``out_data`` of ports 8k to 8k+7
      - 128 each
      - east
@@ -260,23 +315,23 @@ tracks apart, which is 96 nm on M4 and M5 and 128 nm on M6 and M7. Port p of ``i
      - 108
      - north
      - M5, M7
-     - west of the pass-through band, x 35.7 to 166.4
+     - west of the pass-through band, x 38.1 to 166.4
    * - ``pt_in``, ``pt_clk``
      - 321
      - north
      - M5, M7
      - pass-through band, 45 um ending 5 um from the east edge. x 166.5 to
-       211.4, ``pt_clk`` at 205.5
+       211.4, ``pt_clk`` at 202.9
    * - ``pt_out``
      - 320
      - south
      - M5, M7
-     - pass-through band, x 166.5 to 211.4
+     - pass-through band, x 167.3 to 211.4
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 34
      - south
      - M5 (``test_mode`` M7)
-     - west of the pass-through band, x 1.9 to 166.0
+     - west of ``pt_out``, x 1.9 to 166.8
    * - ``VDD``, ``VSS``
      - straps
      - top
@@ -470,8 +525,8 @@ glitches, and xclk must run for a reset to reach the registers.
    * - reset low
      - effect
    * - ``xrst_n``
-     - The xclk domain, the registers and the sequencer are reset, and
-       ``out_data`` drives zero. cfg_clk keeps running. A transfer that the
+     - The xclk domain, every register except ``CTX_BUFFER`` and the
+       sequencer are reset, and ``out_data`` drives zero. cfg_clk keeps running. A transfer that the
        AXI4-Lite slave accepted and had not carried out by the reset completes
        with SLVERR (the Interface, section Resets), and none is accepted after
        the first cfg_clk edge after the fall until the reset is over. The contexts are neither written nor
@@ -511,7 +566,7 @@ so that the cfg_clk flops shift and capture on every scan clock pulse, and
 ``scan_en`` is high while shifting. Every other clock gate opens on
 ``scan_en``.
 
-.. list-table:: Scan chains, run 2
+.. list-table:: Scan chains, ECO 2
    :header-rows: 1
    :widths: 20 40 40
 
@@ -520,7 +575,7 @@ so that the cfg_clk flops shift and capture on every scan clock pulse, and
      - flops a chain
    * - 0 to 12
      - xclk
-     - 519 or 520
+     - 520 or 521
    * - 13
      - cfg_clk (xclk through the open gate in shift)
      - 610
@@ -529,9 +584,10 @@ so that the cfg_clk flops shift and capture on every scan clock pulse, and
      - 320
    * - total
      -
-     - 8,000
+     - 8,016
 
-The lengths are those of the scan stitching stage's report in run 2. The eight flops
+The lengths are those that ECO 2's scan stitching stage writes to
+build/eco2/flow/scan_chains.json. The eight flops
 of the reset synchronizers are left out of the chains. The memories are not
 in the chains, and the block has no memory self-test. The context memories can
 be written and read back over AXI4-Lite (``CTX_COMMIT``, ``CTX_READ``), and the
