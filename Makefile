@@ -156,6 +156,10 @@ build/flow/final.odb: flow/finish.tcl $(STAGE_TCL) build/flow/eco.odb FORCE
 
 finish: build/flow/final.odb
 
+# the finish stage also writes the DEF, the netlist and the parasitics
+build/flow/final.def build/flow/final.v build/flow/final.spef: build/flow/final.odb
+	@test -f $@
+
 # GDS, with the kit's cell layouts merged in; the SRAM stand-ins have no layout
 KIT_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds \
 	asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
