@@ -1,27 +1,67 @@
 Releases
 ========
 
-1.1 GHz grade (release 1.4, not declared)
------------------------------------------
+Release 1.4
+-----------
 
-The 1.1 GHz grade is release 1.3's RTL built again from synthesis for an
-xclk of 909 ps (Speed grade 1.1 GHz; configuration ``xbar_1100``; grade.mk).
-It is to be release 1.4 and is not declared yet. In the working checkout,
-built from an empty build folder with the scripts of commit 814b855, sign-off
-gives SIGNOFF PASS with 28 checks and every project check passes on its final
-database (runs/grade_1100.rst). Two items stand open:
+Release 1.4 is release 1.3 with ECO 2, laid out again inside release 1.2's
+outline, and the 1.1 GHz grade built from the same RTL (Speed grade 1.1 GHz).
+ECO 2 places each barrier marker into its delay line at the slot given by
+``MARKER_DELAY``, so a marker already in the line keeps its delay when the
+register is written, and a marker that a lowered delay would bring onto
+another acts at the next free edge (Interface, section Barrier marker and
+switch point). Registers, ports and ``INFO.REVISION`` (1) are those of
+release 1.3. The AXI slave is release 1.3's, so a transfer whose readies rose
+at the cfg_clk edge before a fall of ``xrst_n`` is still accepted at the next
+one, is not carried out and is answered SLVERR (Interface, section Resets).
+Masking the readies from the fall was withdrawn for the reason in design
+review R30, and the requested behaviour stands as the failing ``make
+eco2-ready`` (pending row ``eco2-ready``).
 
-- Its die is 216.54 x 136.35 um, not release 1.3's 216.43 x 136.08 um, since
-  the floorplan sizes the die from the synthesised cell area (pending row
-  ``grade-die``). The outline goals pass.
-- Release 1.2, ECO 1 and the grade were built and signed off by several make
-  invocations in one working checkout, not by one ``make signoff`` from a
-  clean checkout.
+``make -j2 signoff`` at commit 35db84b, in the working checkout whose build
+folder had been filled from empty by the same session's make runs, gives
+SIGNOFF PASS for ``xbar_eco2`` and for ``xbar_1100`` (28 checks each) and
+every project check passing on both final databases (runs/eco2.rst, README
+table "Release 1.4"). Both dies are 216.432 x 136.080 um. A run of
+``make -j2 signoff`` in a clean clone of commit 73835ed was started after
+it; runs/eco2.rst gives its result if it finished.
 
-The grade's views are under build/xbar_1100/flow/views (Integration notes,
-section Views of the 1.1 GHz grade), and its figures are in the README's table
-"The 1.1 GHz grade against release 1.3" and in runs/signoff.csv (rows
-``xbar_1100``).
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz (ECO 2)
+     - 1.1 GHz grade
+   * - GDS with the kit's cell layouts (the memory stand-ins have none)
+     - build/eco2/flow/final.gds
+     - build/xbar_1100/flow/final.gds
+   * - LEF abstract, scan-inserted netlist
+     - build/eco2/flow/views/xbar.lef, xbar.v
+     - build/xbar_1100/flow/views/xbar.lef, xbar.v
+   * - SPEF, late and early Liberty models at SS, TT and FF
+     - build/eco2/flow/views/xbar_SS.spef ..., xbar_SS.lib, xbar_SS_early.lib ...
+     - build/xbar_1100/flow/views/ with the same names
+   * - chip-top SDC for ``func`` and ``shift``
+     - build/eco2/flow/views/xbar_func.sdc, xbar_shift.sdc
+     - build/xbar_1100/flow/views/xbar_func.sdc, xbar_shift.sdc
+   * - what changed in each view against release 1.3
+     - Integration notes, section Views of ECO 2
+     - Integration notes, section Views of the 1.1 GHz grade
+   * - skew schedule with achieved offsets
+     - build/eco2/checks/schedule.rst (written by ``make eco2-checks``)
+     - build/xbar_1100/checks/schedule.rst
+   * - sign-off figures
+     - runs/signoff.csv (rows ``xbar_eco2``)
+     - runs/signoff.csv (rows ``xbar_1100``)
+
+Known limits:
+
+- ECO 2's hold margin at FF is 0.6 ps (context buffer into context memory 0's
+  write data), which a chip top's flat timing must check.
+- ECO 2's pins lie where its own placement put them, inside the released
+  outline and on the released sides.
+- The memories' timing and power rest on their typical-only stand-ins and are
+  estimates, and the DRC deck samples the die.
 
 Release 1.3
 -----------

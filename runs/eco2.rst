@@ -50,8 +50,10 @@ budget. Simulated with an external delay of 0.8 ns, the master completed the
 handshake at C1, the block's accept term was already masked, and no response
 came within 1,000 ns. On the placed database ``xrst_n`` reached ``axi_wready``
 in 264 ps and ``write_pending`` in 399 ps at SS, so a fall anywhere in about
-836 ps before C1 could hang the master. The change was withdrawn before the
-layout runs that follow, and the slave changes only in its comment.
+836 ps before C1 could hang the master. The change was withdrawn, and the
+slave changes only in its comment. A first layout run of the withdrawn RTL and
+of the grade was stopped at global route, and both were started again from
+synthesis.
 
 The expectations of the withdrawn change stay as ``make eco2-ready``
 (tests/cases/eco2_ready), which fails on the block and is listed in
@@ -106,3 +108,77 @@ No round checks a change made in the last round that may make one, so
 flow/clock_eco.tcl now changes there only a branch outside the tolerance.
 Release 1.2 and the grade finish their clock ECO in two rounds, so the rule
 does not touch them.
+
+The second run of the clock ECO, with that rule, took the same two changing
+rounds, and round 3 found every branch within the tolerance, deskew memory 6 at
+-49.4 ps included::
+
+    unscheduled xclk flops: 6769, mean arrival 296.8 ps; planned offset -60 ps within 15 ps; 0 memories outside
+
+Sign-off
+--------
+
+``make -j2 signoff`` at commit 35db84b (flow scripts of f53aed1) reported every
+stage of ECO 2 and of the grade with its inputs unchanged, then gave::
+
+    SIGNOFF PASS xbar_eco2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup/func/SS   0.10864 ns (at least 0), u_control.u_context_store.g_memory[0].u_memory.u_macro/rd_out[36] to u_control.u_registers.parity_error$_SDFFE_PP0P_/D
+    hold/func/FF    0.000628 ns (at least 0), u_control.u_context_buffer.g_word[2].word[30]$_DFFE_PP_/QN to u_control.u_context_store.g_memory[0].u_memory.u_macro/wd_in[9]
+    mutants all     100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+    mutants control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Every project check passed on ECO 2's final database::
+
+    pass  hold buffers 2475 (2475 HB delay cells), 252.6 um2, 3.56% of standard-cell area (under 8.0%)
+    pass  SLVT 3440 of 52082 cells, 6.60% (at most 32.0%); LVT 14513, RVT 34129
+    pass  xclk insertion delay 312.6 ps at the latest unscheduled flop, mean 296.8 (at most 350)
+    pass  xclk skew 49.5 ps among 6770 unscheduled flops, 263.2 to 312.6 (at most 80)
+    pass  cfg_clk insertion delay 320.4 ps at the latest flop, mean 305.5, skew 30.2 (at most 420)
+    pass  chains: 16 on ports of their own, 16 expected
+
+with the four-state runs, the views' checks and the formal proof of the
+surviving slave mutant. The clock-layer report lists one trunk over its bound,
+xclk_entry_trunk10317 with 13.23 um on M1 to M3 against 7.00 um, which the
+feed buffers of deskew memories 0 to 2 now hang on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - ECO 2
+   * - setup at SS
+     - +167.7 ps
+     - +108.6 ps
+   * - hold at FF
+     - +10.0 ps
+     - +0.6 ps
+   * - signal slew, worst
+     - 315.5 ps
+     - 301.3 ps
+   * - placed cells, cell area
+     - 51,898, 7,081.3 um2
+     - 52,082, 7,104.2 um2
+   * - static IR drop, VSS
+     - 1.67%
+     - 1.67%
+   * - power at TT (estimate)
+     - 111.1 mW
+     - 111.0 mW
+
+The hold margin of 0.6 ps passes, but it is small for a path into a memory
+whose model is typical-only, and a chip top's flat timing must check it.
+
+Not done
+--------
+
+- The CI command was not run as one ``make ci``. Its parts ran one by one in the
+  working checkout and passed: ``signoff run signoff/xbar.toml --only
+  lock,design,bench``, ECO 2's lock, design, bench, coverage and mutants,
+  ``make eco2-early-synth``, ``make grade-ci`` and ``make eco2-ci-flow`` (the
+  floorplan check passes, and fails on the wrong expectation as it must).
+- ``make eco2-ready`` was run on ECO 2's RTL only, where it fails as listed.
+- Release 1.2 and ECO 1 were not built in this session. Their stages' inputs
+  changed (flow/floorplan.tcl, flow/clock_eco.tcl), with behaviour that is
+  the same for them, and were not run again to show it.
+

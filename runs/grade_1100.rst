@@ -1,10 +1,12 @@
 1.1 GHz grade
 =============
 
-The grade (configuration ``xbar_1100``, doc/grade_1100.rst) is release 1.3's
-RTL built again from synthesis with xclk at 909 ps. Its stages are the
-release's Makefile rules and flow scripts, run by grade.mk in the work area
-build/xbar_1100/work with the grade's constraints, RTL and synthesis settings.
+The grade (configuration ``xbar_1100``, doc/grade_1100.rst) is built again
+from synthesis with xclk at 909 ps. Its stages are the release's Makefile rules
+and flow scripts, run by grade.mk in the work area build/xbar_1100/work with
+the grade's constraints, RTL and synthesis settings. The sections below record
+its first build, from release 1.3's RTL. Its build from ECO 2's RTL inside
+release 1.2's outline is the last section.
 Every run below used 8 threads.
 
 Synthesis
@@ -201,3 +203,38 @@ signed off in one working checkout by several make invocations (``make
 eco1``, ``make grade-handoff``, ``make signoff-release``, ``make
 signoff-1100``, ``make signoff-eco1``), not by one ``make signoff`` from a
 clean checkout.
+
+Build from ECO 2's RTL
+----------------------
+
+With ECO 2 the grade takes ECO 2's patched RTL and bench, and the floorplan
+takes release 1.2's core from flow/core_size.tcl, so its die is
+216.432 x 136.080 um and the pending row for the grade's die is gone.
+Synthesis at 909 ps again gives exactly the cells of the 1.0 GHz synthesis
+(47,153 cells, 13,065.4 um2). Global route had no overflow::
+
+    slow    xclk     setup wns     71.8 ps  tns        0.0 ps  failing endpoints 0
+    slow    cfg_clk  setup wns    104.6 ps  tns        0.0 ps  failing endpoints 0
+    fast    xclk     hold  wns     10.1 ps  tns        0.0 ps  failing endpoints 0
+
+Detailed route took 1,616 s and the clock ECO two rounds (deskew memory 0's
+feed buffer moved onto the entry trunk in round 1). The clock ECO's rule for
+its last changing round (runs/eco2.rst) was committed after this build. Its
+stage then ran again on the same routed database in two rounds and wrote a
+database that the ECO stage took to the same final database (the finish stage
+reported its inputs unchanged).
+
+``make -j2 signoff`` at commit 35db84b gave SIGNOFF PASS for ``xbar_1100`` with
+28 checks, and every project check passed::
+
+    setup/func/SS   0.06644 ns (at least 0), in_barrier to u_marker.pin_q$_SDFF_PP0_/D
+    hold/func/FF    0.006565 ns (at least 0), u_passthrough.stage1_q[110]$_DFF_P_/QN to u_passthrough.stage1_q[59]$_DFF_P_/SI
+    pass  xclk insertion delay 300.8 ps at the latest unscheduled flop, mean 285.8 (at most 350)
+    pass  xclk skew 55.3 ps among 6770 unscheduled flops, 245.4 to 300.8 (at most 80)
+    pass  hold buffers 2252 (2252 HB delay cells), 229.8 um2, 3.24% of standard-cell area (under 8.0%)
+
+The clock-layer report lists one trunk over its bound,
+clknet_0_g_middle[3].u_switch.u_config.shadow_clk with 3.06 um on M1 to M3
+against 3.00 um. The grade's scan pins lie elsewhere than ECO 2's, since the
+pins are placed again after the first global placement of each build.
+

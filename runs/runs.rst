@@ -307,3 +307,69 @@ taps. A dash means that the run did not reach the stage that gives the figure.
      - 51,855
      - 7,096.4
      - 1.1 GHz grade (section ECO stage, finish and sign-off)
+   * - ECO 2, placement
+     - f908863
+     - synthesis, floorplan in release 1.2's outline, scan, placement (ideal clocks)
+     - +184.7
+     - 0
+     - \-
+     - \-
+     - \-
+     - 48,451
+     - 6,550.2
+     - ECO 2 (section Synthesis and placement)
+   * - ECO 2, global route
+     - f908863
+     - tree, global route
+     - +109.0
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - ECO 2 (section Synthesis and placement)
+   * - ECO 2, clock ECO run 1
+     - f908863
+     - detailed route, clock ECO (deskew memory 6 left 34.7 ps late), stopped in the ECO stage
+     - +108.6
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - \-
+     - \-
+     - ECO 2 (section Clock ECO)
+   * - ECO 2, final (release 1.4)
+     - f53aed1
+     - clock ECO with the last-round rule, ECO, fill, GDS, views, whole sign-off
+     - +108.6
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 52,082
+     - 7,104.2
+     - ECO 2 (section Sign-off)
+   * - 1.1 GHz grade from ECO 2, global route
+     - f908863
+     - synthesis at 909 ps, floorplan in release 1.2's outline, placement, tree, global route
+     - +71.8
+     - 0
+     - +10.1
+     - 0
+     - \-
+     - \-
+     - \-
+     - 1.1 GHz grade (section Build from ECO 2's RTL)
+   * - 1.1 GHz grade from ECO 2, final (release 1.4)
+     - f908863
+     - detailed route, clock ECO, ECO, fill, GDS, views, whole sign-off
+     - +66.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 51,957
+     - 7,100.1
+     - 1.1 GHz grade (section Build from ECO 2's RTL)

@@ -84,8 +84,89 @@ unscheduled flops' mean is 0.1 ps later than in release 1.2.
      - reference
      - none. Skew within 80 ps and insertion at most 350 ps.
 
-1.1 GHz grade
--------------
+Release 1.4, ECO 2
+------------------
+
+ECO 2's tree is built afresh on its own placement, and the clock ECO brought
+every memory within 15 ps of plan in three rounds (runs/eco2.rst).
+
+.. written by scripts/check_clocks.tcl from build/eco2/flow/final.odb of ECO 2 (make -j2 signoff at commit 35db84b)
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - planned offset (ps)
+     - achieved offset, mean (ps)
+     - achieved offset, range (ps)
+     - result
+     - path that needs it (plan)
+   * - deskew memory clocks (wclk, rclk)
+     - 16
+     - -60
+     - -57.3
+     - -62.6 to -49.3
+     - pass
+     - the macros' 50 ps input hold at every corner (typical-only model), and the read stage E4
+   * - context memory clocks
+     - 4
+     - -60
+     - -57.8
+     - -60.1 to -55.8
+     - pass
+     - the macros' 50 ps input hold, and the fetch read into the shadow
+   * - every other xclk sink
+     - 6770
+     - 0
+     - 0.0
+     - -33.7 to 15.8
+     - reference
+     - none. Skew within 80 ps and insertion at most 350 ps.
+
+Release 1.4, 1.1 GHz grade
+--------------------------
+
+The grade keeps the schedule of the 1.0 GHz block (Speed grade 1.1 GHz, section
+Skew schedule). Built from ECO 2's RTL, its clock ECO brought every memory
+within 15 ps of plan in two rounds.
+
+.. written by scripts/check_clocks.tcl from build/xbar_1100/flow/final.odb of the 1.1 GHz grade built from ECO 2 (make -j2 signoff at commit 35db84b)
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - planned offset (ps)
+     - achieved offset, mean (ps)
+     - achieved offset, range (ps)
+     - result
+     - path that needs it (plan)
+   * - deskew memory clocks (wclk, rclk)
+     - 16
+     - -60
+     - -56.9
+     - -60.7 to -51.3
+     - pass
+     - the macros' 50 ps input hold at every corner (typical-only model), and the read stage E4 (699 ps at 909 ps)
+   * - context memory clocks
+     - 4
+     - -60
+     - -58.6
+     - -60.6 to -54.4
+     - pass
+     - the macros' 50 ps input hold, and the fetch read into the shadow and the parity error index (699 ps)
+   * - every other xclk sink
+     - 6770
+     - 0
+     - 0.0
+     - -40.4 to 14.9
+     - reference
+     - none. Skew within 80 ps and insertion at most 350 ps.
+
+1.1 GHz grade from release 1.3
+------------------------------
 
 The grade keeps the schedule of the 1.0 GHz block (Speed grade 1.1 GHz, section
 Skew schedule). Its tree is built afresh on its own placement, and the clock

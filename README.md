@@ -12,65 +12,94 @@ clock crosses the block from north to south. The block is one flat level in
 ASAP7, synthesised with OpenROAD-flow-scripts and taken to GDS by the
 project's own OpenROAD stages.
 
-**Release 1.3** is release 1.2 with ECO 1, built by the scripts of commit
-b02bbeb (the commits after it change documents and the layout picture's make target only), and **it is signed
-off with every target met**. ECO 1 adds the register `SWAP_COUNT` and the field
-`INFO.REVISION` (doc/interface.rst) as a functional ECO on release 1.2's
-final routed database: the RTL and bench changes are patches in eco/, and
-the ECO's own stages (eco.mk) take the changed registers' fan-in cones into
-that database, place and route them with every other cell locked, and write
-the GDS and views under build/eco1. Its sign-off configuration
-(signoff/xbar_eco1.toml) holds the same limits, a frozen table against
-release 1.2 and the ECO's own goals. Release 1.3's figures come from
-`make signoff-eco1` in the working checkout with the scripts of commit
-b02bbeb: SIGNOFF PASS for `xbar_eco1` (29 checks pass, the frozen table
-included) and every project check passing on the ECO's final database. A
-clean clone of b02bbeb with an empty build folder then ran `make -k -j2
-signoff` on 8 threads (after `make handoff` in the same clone) and gave the
-same result: SIGNOFF PASS for `xbar` and for `xbar_eco1`, every project check
-passing on both final databases, the ECO's final DEF and netlist
-byte-identical to the working checkout's, and runs/signoff.csv the same
-byte for byte (doc/release.rst, section Clean checkout). The
-release note is doc/release.rst.
+**Release 1.4** is release 1.3 with ECO 2, laid out again, and the 1.1 GHz
+grade built from the same RTL. ECO 2 (doc/interface.rst, section Barrier
+marker and switch point) puts each barrier marker into its delay line at the
+slot given by `MARKER_DELAY`, so that a write of `MARKER_DELAY` no longer makes
+a marker already in the line act twice or never. Its RTL and bench changes are
+patches in eco2/, applied to ECO 1's patched copy, and the block is built again
+from synthesis by the release's flow scripts and constraints in the work area
+build/eco2/work, inside release 1.2's outline (216.432 x 136.080 um, from
+flow/core_size.tcl). The grade (configuration `xbar_1100`, doc/grade_1100.rst)
+is the same RTL built for an xclk of 909 ps in the same outline.
+`make -j2 signoff` at commit 35db84b, in the working checkout whose build
+folder this session's runs had filled from empty, gave SIGNOFF PASS for
+`xbar_eco2` and for `xbar_1100` (28 checks each) and every project check
+passing on both final databases. Only the project's own rows stand in
+signoff/pending: `eco2-ready` (below) and `clock-layers`, a report.
 
-**The 1.1 GHz grade** (configuration `xbar_1100`, doc/grade_1100.rst) is
-release 1.3's RTL built again from synthesis for an xclk of 909 ps, with
-cfg_clk at 1,818 ps and everything else as the 1.0 GHz block. It is to be
-release 1.4, which **is not yet declared**. In the working checkout, built
-from an empty build folder with the scripts of commit 814b855, `signoff run
-signoff/xbar_1100.toml --record` gives SIGNOFF PASS (28 checks; setup
-+68.1 ps at SS, hold +4.0 ps at FF, 562.6 Gb/s in the bench) and every project
-check passes on the grade's final database. Two things stand before the
-declaration: its die came out 216.54 x 136.35 um, not release 1.3's
-216.43 x 136.08 um (pending row `grade-die`; the outline goals pass), and the
-three configurations have not yet been built by one `make signoff` from a
-clean checkout (runs/grade_1100.rst). The same session rebuilt release 1.2 and
-ECO 1 from an empty build folder: SIGNOFF PASS for `xbar` (28 checks) and
-`xbar_eco1` (29 checks), every project check passing, runs/signoff.csv's rows
-for both unchanged byte for byte, and release 1.2's clock ECO database
-byte-identical after the change to flow/clock_eco.tcl.
+The second defect reported with release 1.3, a transfer whose AXI readies
+rose at a cfg_clk edge and which is accepted at the next one although
+`xrst_n` fell in between, is **not mended**. Masking the readies with the
+asynchronous copy of the core reset was tried and withdrawn, because the
+readies must be valid at the pins half a cfg_clk cycle ahead, and a later mask
+lets the master see a handshake that the block never took (design review R30,
+runs/eco2.rst). Such a transfer is not carried out and is answered SLVERR, as
+the Interface states (section Resets). The requested behaviour stays as the
+failing `make eco2-ready`, listed in signoff/pending.
 
-**Release 1.2** is the block before the ECO, signed off with every target
-met: the whole sign-off run on its final database gives SIGNOFF PASS at
-level `xbar`, and every project check that `make signoff` runs passes. Its
-figures come from run 5 (flow scripts of commit 29cf56c, runs/closure.rst).
-The clean clone of b02bbeb rebuilt it from synthesis with an empty build
-folder: its final DEF and netlist are byte-identical to run 5's, sign-off
-gave SIGNOFF PASS (27 checks; the lock check is not applicable outside this
-project's own workspace) with runs/signoff.csv unchanged byte for byte, and
-every project check passed with run 5's figures. The commits after 29cf56c
-change no script or input that a stage of release 1.2 reads, so `make`
-reports every stage of release 1.2 with its inputs unchanged.
+**Release 1.3** is release 1.2 with ECO 1 (`SWAP_COUNT` and
+`INFO.REVISION`), made as a functional ECO on release 1.2's final routed
+database by the stages of eco.mk, signed off with every target met
+(doc/release.rst). Release 1.4's layout no longer needs ECO 1's layout
+stages or release 1.2's database: they stay in the tree with their targets
+(`make signoff-release`, `make signoff-eco1`), outside `make signoff` and
+CI, and run at commit 2ecd115 (last built with the scripts of 814b855, where both gave SIGNOFF PASS). ECO 1's RTL
+and bench patches are part of release 1.4. **Release 1.2** is the block before
+ECO 1 (run 5, runs/closure.rst).
 
-![routed layout](runs/eco1_final.png)
+![routed layout](runs/eco2_final.png)
 
-The picture is the final database of release 1.3 (216.4 x 136.1 um die)
-without filler and tap cells, with the standard cells shaded by unit. Data
-enters on the west edge through the deskew memories, crosses the ingress,
-middle and egress switches below the four context memories, and leaves on the
-east edge. The pass-through bus runs from north to south near the east edge.
+The picture is ECO 2's final database (216.4 x 136.1 um die) without filler
+and tap cells, with the standard cells shaded by unit. Data enters on the west
+edge through the deskew memories, crosses the ingress, middle and egress
+switches below the four context memories, and leaves on the east edge. The
+pass-through bus runs from north to south near the east edge.
 
 ## Targets and results
+
+### Release 1.4
+
+"ECO 2" is `signoff run signoff/xbar_eco2.toml --record`
+(build/eco2/signoff/full) and "grade" `signoff run signoff/xbar_1100.toml
+--record` (build/xbar_1100/signoff/full), with the project's checks on the
+same final databases, all run by `make -j2 signoff` at commit 35db84b (flow
+scripts of f53aed1; runs/eco2.rst). Release 1.3's column is its sign-off
+(route 5 of ECO 1, runs/eco1.rst). Setup is at SS 0.63 V 100 C with 5%
+derates (10% on the typical-only macros) and 30 ps of uncertainty, hold at FF
+0.77 V 0 C, in modes func and shift.
+
+| target | specification | release 1.4, ECO 2 (1.0 GHz) | release 1.4, grade (1.1 GHz) | release 1.3 | source |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (28 checks) | SIGNOFF PASS | sign-off |
+| xclk, cfg_clk | 1,000 and 2,000 ps; grade 909 and 1,818 ps | 1,000 ps, 2,000 ps | 909 ps, 1,818 ps | 1,000 ps, 2,000 ps | sign-off sdc |
+| throughput, latency less offsets | 512 Gb/s (grade 562.5), at most 8 cycles | 512 Gb/s, 8 cycles | 562.6 Gb/s, 8 cycles | 512 Gb/s, 8 cycles | sign-off bench, workload run |
+| setup, every clock and mode | 0 ps or better | +108.6 ps (func, SS) | +66.4 ps (func, SS) | +167.7 ps | sign-off slack |
+| hold, every clock and mode | 0 ps or better | +0.6 ps (FF, func and shift) | +6.6 ps (FF, func and shift) | +10.0 ps | sign-off slack |
+| signal slew | at most 320 ps | 301.3 ps worst (SS) | 303.8 ps | 315.5 ps | sign-off electrical |
+| clock slew at TT | at most 60 ps | 20.9 ps | 23.4 ps | 19.6 ps (release 1.2) | sign-off clocks |
+| xclk insertion, latest unscheduled flop | at most 350 ps | 312.6 ps, mean 296.8 ps | 300.8 ps, mean 285.8 ps | 298.2 ps | own check-clocks |
+| skew, unscheduled xclk flops | at most 80 ps | 49.5 ps | 55.3 ps | 48.9 ps | own check-clocks |
+| cfg_clk insertion | at most 420 ps | 320.4 ps | 362.6 ps | 339.3 ps | own check-clocks |
+| scheduled memory offsets | within 15 ps of -60 ps | deskew -62.6 to -49.3 ps, context -60.1 to -55.8 ps | deskew -60.7 to -51.3 ps, context -60.6 to -54.4 ps | -65.2 to -53.5 ps | own check-clocks |
+| hold buffers, SLVT share | under 8% of area, at most 32% of cells | 3.56%, 6.60% | 3.24%, 6.61% | 3.50%, 8.34% | own check-cells |
+| static IR drop | 3% per rail | 1.67% VSS, 1.19% VDD | 1.84% VSS, 1.31% VDD | 1.67%, 1.19% | sign-off ir |
+| synthesised cells (size check) | at most 72,000 (1.5 x 48,000 planned) | 47,141 (42,102 counted) | 47,141 | 46,987 | sign-off size |
+| placed cells, cell area | about 48,000 (estimate) | 52,082, 7,104.2 um2 | 51,957, 7,100.1 um2 | 51,898, 7,081.3 um2 | own check-cells |
+| outline | 46% start, about 1.6:1; release 1.2's die (goals) | 216.432 x 136.080 um, 29,452 um2, 1.59:1 | the same | the same | sign-off placement, goals |
+| power at TT | none | 111.0 mW (memory part an estimate) | 121.3 mW (estimate) | 111.1 mW | sign-off power |
+| DRC, LVS, routing, equivalence | clean | clean | clean | clean | sign-off |
+| mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | 100%, 100%; 100%, 100% | 100%, 100%; 100%, 100% | pass | sign-off mutants, coverage |
+| scan (16 chains), four-state, views, formal | pass | pass | pass | pass | own checks |
+| clock nets on M1 to M3 | plan's bound (a report) | one trunk over (13.23 um against 7.00 um) | one trunk over (3.06 um against 3.00 um) | one trunk over | own clock-layers |
+
+ECO 2's hold margin at FF is 0.6 ps, on the path from the context buffer into
+context memory 0's write data. It passes sign-off, but a chip top's flat timing
+has read hold inside a block 4 to 6 ps worse than the block alone, so the top
+must time this path flat or keep a margin there. runs/signoff.csv holds the
+recorded figures of both configurations.
+
+### Release 1.2 and earlier
 
 Setup is at SS 0.63 V 100 C with 5% derates (10% on the typical-only macros)
 and 30 ps of uncertainty, hold at FF 0.77 V 0 C, in modes func and shift.
@@ -141,63 +170,41 @@ repair, and the cells it removes by the same 1,094.
 | DRC, LVS, routing, equivalence | clean | clean | clean | sign-off |
 | scan, four-state, views, formal proof | pass | pass (chain 4 has 536 flops) | pass | own checks |
 
-### The 1.1 GHz grade against release 1.3
-
-"Grade" is `signoff run signoff/xbar_1100.toml --record`
-(build/xbar_1100/signoff/full) and the project's checks on the grade's final
-database, run by `make signoff-1100` with the scripts of commit 814b855
-(runs/grade_1100.rst). Release 1.3's column is its sign-off at 1,000 ps.
-
-| target | specification | 1.1 GHz grade | release 1.3 | source |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | SIGNOFF PASS | sign-off |
-| xclk, cfg_clk | 909 ps, 1,818 ps | 909 ps, 1,818 ps | 1,000 ps, 2,000 ps | sign-off sdc |
-| throughput, latency | at least 562.5 Gb/s, at most 8 cycles | 562.6 Gb/s, 8 cycles | 512 Gb/s, 8 cycles | sign-off bench, workload run |
-| setup, every clock and mode | 0 ps or better | +68.1 ps (func, SS) | +167.7 ps | sign-off slack |
-| hold, every clock and mode | 0 ps or better | +4.0 ps (FF, func and shift) | +10.0 ps | sign-off slack |
-| signal slew | at most 320 ps | 298.3 ps worst (SS) | 315.5 ps | sign-off electrical |
-| xclk insertion, skew | 350 ps, 80 ps | 306.6 ps (mean 290.4), 61.8 ps | 298.2 ps, 48.9 ps | own check-clocks |
-| cfg_clk insertion | at most 420 ps | 341.6 ps | 339.3 ps | own check-clocks |
-| scheduled memory offsets | within 15 ps of -60 ps | deskew -63.7 to -52.7 ps, context -60.9 to -52.5 ps | -65.2 to -53.5 ps | own check-clocks, runs/schedule.rst |
-| hold buffers, SLVT share | 8% of area, 32% of cells | 3.46%, 9.02% | 3.50%, 8.34% | own check-cells |
-| static IR drop | 3% per rail | 1.84% | 1.67% | sign-off ir |
-| die | release 1.3's 216.43 x 136.08 um; goals 28,800 to 30,100 um2, 1.55 to 1.65 | 216.54 x 136.35 um, 29,525 um2, 1.588 (**miss** of the same die; goals pass) | 216.43 x 136.08 um | sign-off placement, goals |
-| placed cells, power at TT | about 48,000; none | 51,855, 121.7 mW (memory part an estimate) | 51,898, 111.1 mW | sign-off placement, power |
-| DRC, LVS, routing, equivalence | clean | clean | clean | sign-off |
-| scan, four-state, views, formal, clock layers | pass | pass (no clock net over the layer bound) | pass, one trunk over | own checks |
-
-![1.1 GHz grade](runs/grade_1100_final.png)
-
 ## What is closed and what is open
 
-Closed, for release 1.2 and release 1.3: the specification (doc/), the RTL
-at full size, the testbench with bench, coverage, mutants and gate-level
-runs passing, constraints for both modes, the power grid under a stated bump
-plan (IR drop), signal and clock slew, setup and hold in both modes at SS, TT
-and FF, the clock targets (xclk insertion and skew, cfg_clk insertion, the
-memories' scheduled offsets), and a routed, DRC- and LVS-clean GDS with
-hand-off views and their checks: sign-off passes and so does every project
-check. For release 1.3 also the frozen table against release 1.2 and the
-ECO's goals.
+Closed, for release 1.4 (ECO 2 at 1.0 GHz and the 1.1 GHz grade): the
+specification (doc/), the RTL at full size with ECO 1's and ECO 2's patches,
+the testbench with bench, coverage, mutants and gate-level runs passing,
+constraints for both modes, the power grid under a stated bump plan (IR
+drop), signal and clock slew, setup and hold in both modes at SS, TT and FF,
+the clock targets (xclk insertion and skew, cfg_clk insertion, the memories'
+scheduled offsets), and a routed, DRC- and LVS-clean GDS with hand-off views
+and their checks, inside release 1.2's outline: sign-off passes and so does
+every project check. The size check passes for every configuration at the
+specification's 48,000 planned cells (runs/size_check.rst).
 
-For the 1.1 GHz grade: sign-off and every project check pass in the
-working checkout. Open for it: the die (pending row `grade-die`), one `make
-signoff` from a clean checkout that builds release 1.2, ECO 1 and the grade,
-and the declaration of release 1.4 on that run's commit.
+Open:
 
-Open: no sign-off item stands on `signoff/pending`. The project's own row
-`clock-layers` there notes one clock trunk of release 1.2, unchanged in
-release 1.3, with 5.69 um on M1 to M3 against the plan's bound of 5.00 um
-(runs/clock_layers.rst). Known limits of the evidence are listed in the
-release note (doc/release.rst): the memories' timing and power are
-estimates from their typical-only stand-ins; the DRC deck samples the die;
-the clean clone's run was made in two invocations (`make handoff`, then
-`make -k -j2 signoff`). runs/closure.rst
-records release 1.2's closure and runs/eco1.rst the ECO, with what failed on
-the way.
+- `eco2-ready` (signoff/pending): the AXI readies are not masked from the fall
+  of `xrst_n`, for the reason given above (design review R30). `make
+  eco2-ready` fails on the block.
+- `clock-layers` (signoff/pending, a report): one clock trunk of each final
+  database has more M1 to M3 than the plan's bound (runs/clock_layers.rst).
+- ECO 2's pins follow its own placement, so its abstract has release 1.2's
+  outline and pin sides but not all of its pin places, and the grade's scan
+  pins differ from ECO 2's (Integration notes, section Views of ECO 2).
+- ECO 2's hold margin at FF is 0.6 ps (see the table).
+- The memories' timing and power are estimates from their typical-only
+  stand-ins, and the DRC deck samples the die (doc/release.rst).
+- The figures above come from `make -j2 signoff` in the working checkout
+  whose build folder this session's make runs had filled from empty. A run in
+  a clean clone is recorded in runs/eco2.rst only if it finished.
 
-RTL freeze is declared at commit 3f723f7, the last change to rtl/. ECO 1's
-RTL change is the patch eco/rtl.patch, applied to a copy.
+runs/eco2.rst records ECO 2 and its runs, runs/grade_1100.rst the grade,
+runs/closure.rst release 1.2's closure and runs/eco1.rst ECO 1, with what
+failed on the way. RTL freeze is declared at commit 3f723f7, the last change
+to rtl/. ECO 1's and ECO 2's RTL changes are the patches eco/rtl.patch and
+eco2/rtl.patch, applied in that order to a copy.
 
 ## Building and testing
 
@@ -205,29 +212,31 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/xbar.toml --only lock,design,bench,coverage,mutants`,
-applies the ECO's patches (`make eco1-sources`) and runs
-`signoff run signoff/xbar_eco1.toml --only lock,design,bench`, then the flow
-through global placement, `signoff run --early` on the placed database and
-the floorplan check, and for the 1.1 GHz grade (`make grade-ci`) its
-bench patch, synthesis, `signoff run signoff/xbar_1100.toml --only
-lock,design,bench` and `signoff run --early` on its synthesised netlist.
-`make signoff` rebuilds every stage from
-synthesis to GDS and the hand-off views, runs the whole sign-off with
-`--record` (which writes runs/signoff.csv), and then the project's own checks:
-cells, clocks, four-state, scan, the views' checks and the formal proof of
-the surviving mutant (`make formal`), for release 1.2 (`make signoff-release`)
-for ECO 1 (`make signoff-eco1`) and for the 1.1 GHz grade (`make
-signoff-1100`, whose stages are the release's Makefile rules and scripts run
-in the work area build/xbar_1100/work; `make grade-handoff` builds them and
-`make grade-checks` runs the project's checks); `make -j3 signoff` builds the
-grade beside release 1.2 and the ECO while release 1.2 is signed off (`make eco1` builds the ECO's stages, `make
-eco1-frozen` writes the except list of its frozen table, `make eco1-cases`
-its bench cases). The clock-net
-layer report (`make clock-layers`) runs on both final databases; it is a
-report and does not set the status. `make feed-points` writes sign-off's
-supply feed points into signoff/xbar.toml from the bump plan and the built
-grid.
+It runs `signoff run signoff/xbar.toml --only lock,design,bench` on the
+frozen RTL, then for ECO 2 (`make eco2-ci`) its patches, synthesis, `signoff
+run signoff/xbar_eco2.toml --only lock,design,bench,coverage,mutants` and
+`signoff run --early` on the synthesised netlist, for the 1.1 GHz grade
+(`make grade-ci`) its bench patch, synthesis, `signoff run
+signoff/xbar_1100.toml --only lock,design,bench` and `signoff run --early` on
+its synthesised netlist, and ECO 2's flow through global placement with
+`signoff run --early` on the placed database and the floorplan checks (`make
+eco2-ci-flow`).
+
+`make -j2 signoff` rebuilds every stage of ECO 2 and of the grade from
+synthesis to GDS and the hand-off views, runs the whole sign-off of each with
+`--record` (which writes runs/signoff.csv), and then the project's own
+checks: cells, clocks, four-state, scan, the views' checks and the formal
+proof of the surviving mutant (`make formal`). The stages are the release's
+Makefile rules and flow scripts, run in the work areas build/eco2/work and
+build/xbar_1100/work (`make eco2-handoff`, `make grade-handoff`; `make
+eco2-checks`, `make grade-checks`). `make eco2-cases` writes ECO 2's bench
+cases, and `make eco2-ready` runs the listed miss. The clock-net layer report
+(`make clock-layers`) runs on both final databases; it is a report and does
+not set the status. Release 1.2 and ECO 1 keep their targets (`make
+signoff-release`, `make signoff-eco1`, `make eco1`, `make eco1-frozen`, `make
+eco1-cases`), which `make signoff` no longer runs. `make feed-points` writes
+sign-off's supply feed points into signoff/xbar.toml from the bump plan and
+the built grid.
 
 Tools: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD and OpenSTA, Yosys
@@ -241,13 +250,14 @@ KLayout, Z3 (the ECO's register comparison and its proofs of reused nets) and GN
 | rtl/ | the design, one module per file; rtl/models holds simulation models of the two memories |
 | tb/ | the self-checking testbench, the four-state and scan benches |
 | model/ | the reference model, path compiler and case generator |
-| tests/cases/ | generated cases and bad inputs for the project's checks |
+| tests/cases/ | generated cases (eco1/, eco2/ and eco2_ready/ for the ECOs) and bad inputs for the project's checks |
 | tests/formal/ | the equivalence proof of the AXI4-Lite slave and its surviving mutant |
 | constraints/ | SDC for modes func and shift |
 | flow/ | ORFS synthesis settings, the bump plan and the project's stage scripts |
 | scripts/ | scan, floorplan, cell, clock and view checks, feed points and helpers |
-| signoff/ | sign-off configurations (release, ECO 1, 1.1 GHz grade), the specification's limits and the pending list |
+| signoff/ | sign-off configurations (release 1.2, ECO 1, ECO 2, 1.1 GHz grade), the specification's limits and the pending list |
 | eco/ | ECO 1: RTL and bench patches, its stage scripts and design description |
+| eco2/ | ECO 2: RTL and bench patches, design description and the core size of release 1.2's outline; eco2.mk runs its stages |
 | grade/ | the 1.1 GHz grade: bench patch, synthesis settings and design description; grade.mk runs its stages and constraints/xbar_1100 holds its constraints |
 | doc/ | plan, interface, design review and integration notes |
 | runs/ | run table, run records and the achieved skew schedule |
