@@ -550,7 +550,8 @@ is active, and a routed port carries undefined words until 64 cycles after
 
 After power-up either reset can be asserted and released alone, at any time
 and in any order with the other. A master that gets SLVERR on ``CTX_COMMIT``
-during an ``xrst_n`` reset must treat the outcome as unknown and commit again.
+during an ``xrst_n`` reset commits again after the reset, since a command
+answered SLVERR is not carried out.
 After both have been low, the fifth xclk edge after either is released is the
 first cfg_clk edge, with ``cfg_clk_phase`` high in that cycle, and a master on
 a divided clock must align again from ``cfg_clk_phase``. The outcome at each
