@@ -9,7 +9,7 @@ run or flow run that covers it. Rows R13 to R16 came from a second reading of
 the changed plan. Rows R17 and R18 are changes made after the RTL existed,
 checked the same way, rows R21 to R24 came from the review of release
 1.2 before ECO 1, rows R25 to R29 from the review of the 1.1 GHz grade's
-plan (Speed grade 1.1 GHz), and rows R30 to R32 from the review of ECO 2. Testbench runs are named by their plusargs.
+plan (Speed grade 1.1 GHz), and rows R30 to R33 from the review of ECO 2. Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +364,15 @@ plan (Speed grade 1.1 GHz), and rows R30 to R32 from the review of ECO 2. Testbe
        marker on the next free edge, as the RTL does.
      - ``model/check_model.py`` (marker line check) and the bench cases
        that the model writes.
+   * - R33
+     - ECO 2 review: OpenSTA does not time through a flop's preset arc by
+       default, so the path from ``axi_aresetn`` through the asynchronous
+       copy of its synchronizer to the AXI ready and valid outputs is not
+       timed, and the ``set_max_delay`` of 600 ps from the reset ports
+       bounds only the synchronizers' own set pins.
+     - low
+     - None needed. The AXI reset is asserted to the master and the block
+       together, so the outputs' fall after it is no timing requirement.
+       Only the synchronizers' release is timed, by their recovery checks.
+     - Sign-off's recovery checks from ``xrst_n`` and ``axi_aresetn``, and
+       ``+test=axi_reset`` with the outputs checked low during the reset.
