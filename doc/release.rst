@@ -18,13 +18,15 @@ Masking the readies from the fall was withdrawn for the reason in design
 review R30, and the requested behaviour stands as the failing ``make
 eco2-ready`` (pending row ``eco2-ready``).
 
-``make -j2 signoff`` at commit 35db84b, in the working checkout whose build
-folder had been filled from empty by the same session's make runs, gives
-SIGNOFF PASS for ``xbar_eco2`` and for ``xbar_1100`` (28 checks each) and
-every project check passing on both final databases (runs/eco2.rst, README
-table "Release 1.4"). Both dies are 216.432 x 136.080 um. A run of
-``make -j2 signoff`` in a clean clone of commit 73835ed was started after
-it; runs/eco2.rst gives its result if it finished.
+Release 1.4 is declared at commit 73835ed and is signed off with every
+target met. ``make -j2 signoff`` in a clean clone of 73835ed with an empty
+build folder gives SIGNOFF PASS for ``xbar_eco2`` and for ``xbar_1100`` (27
+checks each, the lock check not applying outside this project's own
+workspace) and every project check passing on both final databases. Its final
+databases, DEFs and netlists are byte-identical to those of ``make -j2
+signoff`` in the working checkout at 35db84b, whose figures are in the
+README's table "Release 1.4" and in runs/signoff.csv (the same byte for byte
+in both runs). Both dies are 216.432 x 136.080 um.
 
 .. list-table::
    :header-rows: 1

@@ -169,6 +169,24 @@ feed buffers of deskew memories 0 to 2 now hang on.
 The hold margin of 0.6 ps passes, but it is small for a path into a memory
 whose model is typical-only, and a chip top's flat timing must check it.
 
+Clean clone
+-----------
+
+``make -j2 signoff`` in a clean clone of commit 73835ed, with an empty build
+folder and an empty HOME, built ECO 2 and the grade from synthesis side by
+side and ended with ``rc=0``::
+
+    SIGNOFF PASS xbar_1100: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS xbar_eco2: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every project check passed, the clock-layer reports listed the same two
+trunks, and the routed and final databases, final DEFs and final netlists of
+both configurations are byte-identical to the working checkout's. Its
+runs/signoff.csv equals the committed one. Its first attempt, at 35db84b,
+stopped at once: with ``make -j2`` the views waited on build/flow/final.spef,
+which had no rule, so 73835ed gives the finish stage's DEF, netlist and
+parasitics a rule.
+
 Not done
 --------
 

@@ -22,10 +22,14 @@ from synthesis by the release's flow scripts and constraints in the work area
 build/eco2/work, inside release 1.2's outline (216.432 x 136.080 um, from
 flow/core_size.tcl). The grade (configuration `xbar_1100`, doc/grade_1100.rst)
 is the same RTL built for an xclk of 909 ps in the same outline.
-`make -j2 signoff` at commit 35db84b, in the working checkout whose build
-folder this session's runs had filled from empty, gave SIGNOFF PASS for
-`xbar_eco2` and for `xbar_1100` (28 checks each) and every project check
-passing on both final databases. Only the project's own rows stand in
+**Release 1.4 is signed off with every target met, at commit 73835ed.**
+`make -j2 signoff` in a clean clone of 73835ed with an empty build folder
+gave SIGNOFF PASS for `xbar_eco2` and for `xbar_1100` (27 checks each; the
+lock check does not apply outside this project's own workspace) and every
+project check passing on both final databases. Its final databases, DEFs and
+netlists are byte-identical to those of the working checkout's `make -j2
+signoff` at 35db84b (28 checks each, lock included), and runs/signoff.csv is
+the same byte for byte. Only the project's own rows stand in
 signoff/pending: `eco2-ready` (below) and `clock-layers`, a report.
 
 The second defect reported with release 1.3, a transfer whose AXI readies
@@ -196,9 +200,6 @@ Open:
 - ECO 2's hold margin at FF is 0.6 ps (see the table).
 - The memories' timing and power are estimates from their typical-only
   stand-ins, and the DRC deck samples the die (doc/release.rst).
-- The figures above come from `make -j2 signoff` in the working checkout
-  whose build folder this session's make runs had filled from empty. A run in
-  a clean clone is recorded in runs/eco2.rst only if it finished.
 
 runs/eco2.rst records ECO 2 and its runs, runs/grade_1100.rst the grade,
 runs/closure.rst release 1.2's closure and runs/eco1.rst ECO 1, with what
