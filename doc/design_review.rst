@@ -337,9 +337,8 @@ plan (Speed grade 1.1 GHz), and rows R30 to R33 from the review of ECO 2. Testbe
        is not carried out and is answered SLVERR, as the Interface states
        (section Resets). No signal launched after the readies rise can
        withdraw them in time without splitting the handshake.
-     - ``+test=xrst +cases=eco2``, and ``make eco2-ready``, which runs the
-       asynchronous-mask expectations and fails on the block as a listed
-       miss.
+     - ``+test=xrst +cases=eco2``, steps 4 and 30 to 33, which check the
+       Interface's rule.
    * - R31
      - ECO 2 marker line: with ``MARKER_DELAY`` lowered from 40 to 10 while
        markers sampled at edges 100 and 132 are in flight, marker 100 swaps

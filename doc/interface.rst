@@ -396,8 +396,8 @@ The sequencer moves through a chain of contexts, one per barrier marker.
    ``xrst_n`` or from its last write and stops at 65,535.
 4. A marker with RUN set and no valid shadow swaps nothing. It increments
    ``MISSED_COUNT`` and starts a new fetch of the same context, so that a
-   context repaired by software over ``CTX_COMMIT`` is taken at the next
-   marker.
+   context repaired by software over ``CTX_COMMIT`` is fetched again at the
+   next marker, which is missed, and swapped in at the marker after it.
 
 With RUN set, a marker swaps if the shadow is valid in the cycle in which it
 acts, and is missed as in step 4 otherwise. The shadow is valid again two xclk
@@ -418,8 +418,8 @@ fetch follows it. The active set stays as it is and keeps routing, the shadow
 is made invalid, and markers are ignored and not counted while RUN is clear. A
 fetch whose index the memories take at that mid edge still completes
 (``SHADOW_CONTEXT``, and ``PARITY_STATUS`` for a bad word), but the shadow
-stays invalid. Setting RUN again starts a fetch of ``START_CONTEXT``, which
-the next marker swaps in.
+stays invalid. Setting RUN again starts a fetch of ``START_CONTEXT`` as in
+step 1.
 
 Barrier marker and switch point
 -------------------------------
@@ -485,11 +485,11 @@ cfg_clk cycle ahead (the AXI4-Lite output delay in the Plan), so a fall
 of ``xrst_n`` cannot withdraw them without the master and the block disagreeing
 on the handshake. A transfer whose readies rose at the last cfg_clk edge before
 the fall is therefore accepted at the first cfg_clk edge after it, is not
-carried out, and is answered SLVERR. From that edge on no transfer is
-accepted, and a transfer offered then is accepted once the reset is over. A
-register write whose mid edge is that first xclk edge is
-still carried out and answered OKAY, and its effect is then cleared by the
-reset with the rest of the register state. A ``CTX_COMMIT`` or ``CTX_READ``
+carried out, and is answered SLVERR. After that edge no transfer is accepted
+until the reset is over, and a transfer offered then is accepted once it is
+over. A register write whose mid edge is that first xclk edge is still
+carried out and answered OKAY, and its effect is then cleared by the reset
+with the rest of the register state. A ``CTX_COMMIT`` or ``CTX_READ``
 that loses that edge to a fetch is not carried out. A read whose sample edge is
 the first xclk edge after ``xrst_n`` falls returns the value before the reset
 with OKAY, and a read sampled later is answered SLVERR. A write still waiting

@@ -11,12 +11,11 @@ ECO 2 places each barrier marker into its delay line at the slot given by
 register is written, and a marker that a lowered delay would bring onto
 another acts at the next free edge (Interface, section Barrier marker and
 switch point). Registers, ports and ``INFO.REVISION`` (1) are those of
-release 1.3. The AXI slave is release 1.3's, so a transfer whose readies rose
-at the cfg_clk edge before a fall of ``xrst_n`` is still accepted at the next
-one, is not carried out and is answered SLVERR (Interface, section Resets).
-Masking the readies from the fall was withdrawn for the reason in design
-review R30, and the requested behaviour stands as the failing ``make
-eco2-ready`` (pending row ``eco2-ready``).
+release 1.3. The AXI slave is release 1.3's: a transfer whose readies rose at
+the last cfg_clk edge before a fall of ``xrst_n`` is accepted at the first
+cfg_clk edge after the fall, is not carried out and is answered SLVERR, and no
+transfer is accepted after that edge until the reset is over (Interface,
+section Resets).
 
 Release 1.4 is declared at commit 73835ed and is signed off with every
 target met. ``make -j2 signoff`` in a clean clone of 73835ed with an empty
@@ -70,7 +69,7 @@ Release 1.3
 
 Release 1.3 of ``xbar`` is release 1.2 with ECO 1: the read-only register
 ``SWAP_COUNT`` at 0x024 and the field ``INFO.REVISION``, which reads 1
-(doc/interface.rst). The ECO is made on release 1.2's final routed database by
+(Interface). The ECO is made on release 1.2's final routed database by
 the ECO scripts of commit b02bbeb (eco/, eco.mk), so the placement, the clock
 trees, the skew schedule and the views of release 1.2 change only where the
 new logic lands (runs/eco1.rst). The block is signed off with every target

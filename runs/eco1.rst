@@ -2,7 +2,7 @@ ECO 1: SWAP_COUNT and INFO.REVISION
 ===================================
 
 ECO 1 is release 1.2 with one functional change: the read-only register
-``SWAP_COUNT`` at 0x024 and the field ``INFO.REVISION`` (doc/interface.rst).
+``SWAP_COUNT`` at 0x024 and the field ``INFO.REVISION`` (Interface).
 Route 5, built by the scripts of commit b02bbeb, is signed off and is
 release 1.3.
 The change is made on release 1.2's final routed database, so that the

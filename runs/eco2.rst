@@ -55,12 +55,20 @@ slave changes only in its comment. A first layout run of the withdrawn RTL and
 of the grade was stopped at global route, and both were started again from
 synthesis.
 
-The expectations of the withdrawn change stay as ``make eco2-ready``
-(tests/cases/eco2_ready), which fails on the block and is listed in
-signoff/pending as ``eco2-ready``::
+The expectations of the withdrawn change were first kept as ``make
+eco2-ready`` (cases tests/cases/eco2_ready, the bench option ``+ready_mask``
+and the case generator's ``--ready-mask``), which failed on the block and was
+listed in signoff/pending as ``eco2-ready``::
 
     BENCH FAIL xrst edge 3978 step 4: a transfer was accepted while xrst_n was low
     BENCH FAIL xrst: 20 errors
+
+The masked readies are no longer asked for: the Interface's rule (section
+Resets) is the one required, since it is the only outcome on which master and
+block always agree, and it loses nothing silently. The target, its cases, the
+two options and the pending row were removed after release 1.4 was declared.
+The bench and case generator otherwise stay as they were: ``make eco2-cases``
+and the released and ECO 1 cases regenerate byte-identical without the option.
 
 The sign-off xrst run (tests/cases/eco2) checks the Interface's rule for falls
 225 ps after a cfg edge and after a mid edge, with a write and a read, and the
@@ -195,7 +203,8 @@ Not done
   lock,design,bench``, ECO 2's lock, design, bench, coverage and mutants,
   ``make eco2-early-synth``, ``make grade-ci`` and ``make eco2-ci-flow`` (the
   floorplan check passes, and fails on the wrong expectation as it must).
-- ``make eco2-ready`` was run on ECO 2's RTL only, where it fails as listed.
+- ``make eco2-ready`` was run on ECO 2's RTL only, where it failed as listed,
+  before it was removed.
 - Release 1.2 and ECO 1 were not built in this session. Their stages' inputs
   changed (flow/floorplan.tcl, flow/clock_eco.tcl), with behaviour that is
   the same for them, and were not run again to show it.

@@ -1,7 +1,7 @@
 1.1 GHz grade
 =============
 
-The grade (configuration ``xbar_1100``, doc/grade_1100.rst) is built again
+The grade (configuration ``xbar_1100``, Speed grade 1.1 GHz) is built again
 from synthesis with xclk at 909 ps. Its stages are the release's Makefile rules
 and flow scripts, run by grade.mk in the work area build/xbar_1100/work with
 the grade's constraints, RTL and synthesis settings. The sections below record

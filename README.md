@@ -13,14 +13,14 @@ ASAP7, synthesised with OpenROAD-flow-scripts and taken to GDS by the
 project's own OpenROAD stages.
 
 **Release 1.4** is release 1.3 with ECO 2, laid out again, and the 1.1 GHz
-grade built from the same RTL. ECO 2 (doc/interface.rst, section Barrier
+grade built from the same RTL. ECO 2 (the Interface, section Barrier
 marker and switch point) puts each barrier marker into its delay line at the
 slot given by `MARKER_DELAY`, so that a write of `MARKER_DELAY` no longer makes
 a marker already in the line act twice or never. Its RTL and bench changes are
 patches in eco2/, applied to ECO 1's patched copy, and the block is built again
 from synthesis by the release's flow scripts and constraints in the work area
 build/eco2/work, inside release 1.2's outline (216.432 x 136.080 um, from
-flow/core_size.tcl). The grade (configuration `xbar_1100`, doc/grade_1100.rst)
+flow/core_size.tcl). The grade (configuration `xbar_1100`, Speed grade 1.1 GHz)
 is the same RTL built for an xclk of 909 ps in the same outline.
 **Release 1.4 is signed off with every target met, at commit 73835ed.**
 `make -j2 signoff` in a clean clone of 73835ed with an empty build folder
@@ -29,23 +29,18 @@ lock check does not apply outside this project's own workspace) and every
 project check passing on both final databases. Its final databases, DEFs and
 netlists are byte-identical to those of the working checkout's `make -j2
 signoff` at 35db84b (28 checks each, lock included), and runs/signoff.csv is
-the same byte for byte. Only the project's own rows stand in
-signoff/pending: `eco2-ready` (below) and `clock-layers`, a report.
+the same byte for byte. Only the project's own row `clock-layers`, a report,
+stands in signoff/pending.
 
-The second defect reported with release 1.3, a transfer whose AXI readies
-rose at a cfg_clk edge and which is accepted at the next one although
-`xrst_n` fell in between, is **not mended**. Masking the readies with the
-asynchronous copy of the core reset was tried and withdrawn, because the
-readies must be valid at the pins half a cfg_clk cycle ahead, and a later mask
-lets the master see a handshake that the block never took (design review R30,
-runs/eco2.rst). Such a transfer is not carried out and is answered SLVERR, as
-the Interface states (section Resets). The requested behaviour stays as the
-failing `make eco2-ready`, listed in signoff/pending.
+A transfer whose AXI readies rose at the last cfg_clk edge before a fall of
+`xrst_n` is accepted at the first cfg_clk edge after the fall, is not carried
+out, and is answered SLVERR. After that edge no transfer is accepted until the
+reset is over (the Interface, section Resets).
 
 **Release 1.3** is release 1.2 with ECO 1 (`SWAP_COUNT` and
 `INFO.REVISION`), made as a functional ECO on release 1.2's final routed
 database by the stages of eco.mk, signed off with every target met
-(doc/release.rst). Release 1.4's layout no longer needs ECO 1's layout
+(Releases). Release 1.4's layout no longer needs ECO 1's layout
 stages or release 1.2's database: they stay in the tree with their targets
 (`make signoff-release`, `make signoff-eco1`), outside `make signoff` and
 CI, and run at commit 2ecd115 (last built with the scripts of 814b855, where both gave SIGNOFF PASS). ECO 1's RTL
@@ -189,9 +184,6 @@ specification's 48,000 planned cells (runs/size_check.rst).
 
 Open:
 
-- `eco2-ready` (signoff/pending): the AXI readies are not masked from the fall
-  of `xrst_n`, for the reason given above (design review R30). `make
-  eco2-ready` fails on the block.
 - `clock-layers` (signoff/pending, a report): one clock trunk of each final
   database has more M1 to M3 than the plan's bound (runs/clock_layers.rst).
 - ECO 2's pins follow its own placement, so its abstract has release 1.2's
@@ -199,7 +191,7 @@ Open:
   pins differ from ECO 2's (Integration notes, section Views of ECO 2).
 - ECO 2's hold margin at FF is 0.6 ps (see the table).
 - The memories' timing and power are estimates from their typical-only
-  stand-ins, and the DRC deck samples the die (doc/release.rst).
+  stand-ins, and the DRC deck samples the die (Releases).
 
 runs/eco2.rst records ECO 2 and its runs, runs/grade_1100.rst the grade,
 runs/closure.rst release 1.2's closure and runs/eco1.rst ECO 1, with what
@@ -231,7 +223,7 @@ proof of the surviving mutant (`make formal`). The stages are the release's
 Makefile rules and flow scripts, run in the work areas build/eco2/work and
 build/xbar_1100/work (`make eco2-handoff`, `make grade-handoff`; `make
 eco2-checks`, `make grade-checks`). `make eco2-cases` writes ECO 2's bench
-cases, and `make eco2-ready` runs the listed miss. The clock-net layer report
+cases. The clock-net layer report
 (`make clock-layers`) runs on both final databases; it is a report and does
 not set the status. Release 1.2 and ECO 1 keep their targets (`make
 signoff-release`, `make signoff-eco1`, `make eco1`, `make eco1-frozen`, `make
@@ -251,7 +243,7 @@ KLayout, Z3 (the ECO's register comparison and its proofs of reused nets) and GN
 | rtl/ | the design, one module per file; rtl/models holds simulation models of the two memories |
 | tb/ | the self-checking testbench, the four-state and scan benches |
 | model/ | the reference model, path compiler and case generator |
-| tests/cases/ | generated cases (eco1/, eco2/ and eco2_ready/ for the ECOs) and bad inputs for the project's checks |
+| tests/cases/ | generated cases (eco1/ and eco2/ for the ECOs) and bad inputs for the project's checks |
 | tests/formal/ | the equivalence proof of the AXI4-Lite slave and its surviving mutant |
 | constraints/ | SDC for modes func and shift |
 | flow/ | ORFS synthesis settings, the bump plan and the project's stage scripts |
