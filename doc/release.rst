@@ -25,7 +25,11 @@ workspace) and every project check passing on both final databases. Its final
 databases, DEFs and netlists are byte-identical to those of ``make -j2
 signoff`` in the working checkout at 35db84b, whose figures are in the
 README's table "Release 1.4" and in runs/signoff.csv (the same byte for byte
-in both runs). Both dies are 216.432 x 136.080 um.
+in both runs). At commit eafed7e, whose bench patch no longer carries the
+withdrawn check of readies masked from the fall of ``xrst_n``, ``make
+signoff-eco2`` and ``make signoff-1100`` in the working checkout found every
+flow stage unchanged and gave SIGNOFF PASS again (28 checks each) with the
+same figures. Both dies are 216.432 x 136.080 um.
 
 .. list-table::
    :header-rows: 1

@@ -195,14 +195,31 @@ stopped at once: with ``make -j2`` the views waited on build/flow/final.spef,
 which had no rule, so 73835ed gives the finish stage's DEF, netlist and
 parasitics a rule.
 
+Sign-off of the bench without the masked readies
+------------------------------------------------
+
+Commit eafed7e removed the ``+ready_mask`` check from the bench patch, with
+``make eco2-ready`` and its cases. ``make signoff-eco2`` and then ``make
+signoff-1100`` ran in the working checkout at eafed7e (8 threads each; the
+first ran beside the CI run below, the second beside the end of the first). Every flow stage from synthesis to finish
+reported ``inputs unchanged``. The views were written again, and the abstract,
+netlist, Liberty models and SDC are byte-identical to the clean clone's (the
+SPEF differs only in its date line). Both runs ended with ``rc=0``::
+
+    SIGNOFF PASS xbar_eco2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS xbar_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every project check passed with the figures of the README's table, the
+clock-layer reports listed the same two trunks, and runs/signoff.csv did not
+change. ``.ci/run`` in a clean clone of eafed7e with an empty HOME printed
+``ci: 1 passed, 0 failed`` after 10 min 17 s.
+
 Not done
 --------
 
-- The CI command was not run as one ``make ci``. Its parts ran one by one in the
-  working checkout and passed: ``signoff run signoff/xbar.toml --only
-  lock,design,bench``, ECO 2's lock, design, bench, coverage and mutants,
-  ``make eco2-early-synth``, ``make grade-ci`` and ``make eco2-ci-flow`` (the
-  floorplan check passes, and fails on the wrong expectation as it must).
+- Before eafed7e the CI command was not run as one ``make ci``; its parts ran
+  one by one in the working checkout and passed. At eafed7e ``.ci/run`` ran
+  whole in a clean clone (above).
 - ``make eco2-ready`` was run on ECO 2's RTL only, where it failed as listed,
   before it was removed.
 - Release 1.2 and ECO 1 were not built in this session. Their stages' inputs

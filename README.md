@@ -29,8 +29,13 @@ lock check does not apply outside this project's own workspace) and every
 project check passing on both final databases. Its final databases, DEFs and
 netlists are byte-identical to those of the working checkout's `make -j2
 signoff` at 35db84b (28 checks each, lock included), and runs/signoff.csv is
-the same byte for byte. Only the project's own row `clock-layers`, a report,
-stands in signoff/pending.
+the same byte for byte. At eafed7e, whose bench patch no longer carries the
+withdrawn check of readies masked from the fall of `xrst_n`, `make
+signoff-eco2` and `make signoff-1100` in the working checkout found every flow
+stage unchanged and gave SIGNOFF PASS again (28 checks each, lock included),
+with every project check passing, the same figures and runs/signoff.csv
+unchanged (runs/eco2.rst). Only the project's own row `clock-layers`, a
+report, stands in signoff/pending.
 
 A transfer whose AXI readies rose at the last cfg_clk edge before a fall of
 `xrst_n` is accepted at the first cfg_clk edge after the fall, is not carried
@@ -213,7 +218,8 @@ run signoff/xbar_eco2.toml --only lock,design,bench,coverage,mutants` and
 signoff/xbar_1100.toml --only lock,design,bench` and `signoff run --early` on
 its synthesised netlist, and ECO 2's flow through global placement with
 `signoff run --early` on the placed database and the floorplan checks (`make
-eco2-ci-flow`).
+eco2-ci-flow`). `.ci/run` in a clean clone of eafed7e with an empty HOME
+printed `ci: 1 passed, 0 failed` after 10 min 17 s.
 
 `make -j2 signoff` rebuilds every stage of ECO 2 and of the grade from
 synthesis to GDS and the hand-off views, runs the whole sign-off of each with
