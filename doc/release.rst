@@ -11,11 +11,8 @@ ECO 2 places each barrier marker into its delay line at the slot given by
 register is written, and a marker that a lowered delay would bring onto
 another acts at the next free edge (Interface, section Barrier marker and
 switch point). Registers, ports and ``INFO.REVISION`` (1) are those of
-release 1.3. The AXI slave is release 1.3's: a transfer whose readies rose at
-the last cfg_clk edge before a fall of ``xrst_n`` is accepted at the first
-cfg_clk edge after the fall, is not carried out and is answered SLVERR, and no
-transfer is accepted after that edge until the reset is over (Interface,
-section Resets).
+release 1.3. The AXI slave is release 1.3's, and the transfers around a fall
+of ``xrst_n`` follow the rule in the Interface, section Resets.
 
 Release 1.4 is declared at commit 73835ed and is signed off with every
 target met. ``make -j2 signoff`` in a clean clone of 73835ed with an empty

@@ -37,10 +37,8 @@ with every project check passing, the same figures and runs/signoff.csv
 unchanged (runs/eco2.rst). Only the project's own row `clock-layers`, a
 report, stands in signoff/pending.
 
-A transfer whose AXI readies rose at the last cfg_clk edge before a fall of
-`xrst_n` is accepted at the first cfg_clk edge after the fall, is not carried
-out, and is answered SLVERR. After that edge no transfer is accepted until the
-reset is over (the Interface, section Resets).
+The AXI4-Lite transfers around a fall of `xrst_n` follow the rule in the
+Interface, section Resets.
 
 **Release 1.3** is release 1.2 with ECO 1 (`SWAP_COUNT` and
 `INFO.REVISION`), made as a functional ECO on release 1.2's final routed
